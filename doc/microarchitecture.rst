@@ -1,0 +1,214 @@
+Microarchitecture
+=================
+
+This document gives the units inside the FPGA and the signals between
+them. The formats on these signals are those of ``doc/specification.rst``.
+Module and port names below are the ones used in ``rtl/``.
+
+Source tree
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``rtl/pkg``
+     - ``dursey_pkg.sv``, shared constants and types
+   * - ``rtl/cluster``
+     - grid rings, descriptor queues, mapper, IFFT engine, scheduler, stream buffers, playout stage, ``cluster.sv``
+   * - ``rtl/memory``
+     - SDRAM controller and grid fetch
+   * - ``rtl/output``
+     - LVDS framer and gearbox
+   * - ``rtl/top``
+     - top level, PLLs, reset sequencer, frame timing, registers
+   * - ``rtl/gen``
+     - generated ROM contents, each with its generator in ``scripts/``
+   * - ``tb/``
+     - testbenches and bus-functional models
+   * - ``model/``
+     - the bit-exact Python model and the reference host code
+
+Every RTL file is SystemVerilog that Verilator, Icarus Verilog (``-g2012``)
+and Yosys ``read_slang`` all accept. Memories are inferred from plain
+arrays with registered reads so that Yosys maps them to DP16KD blocks, and
+vendor primitives appear only in ``rtl/top`` and ``rtl/output``.
+
+
+Cluster
+-------
+
+``cluster`` runs entirely on ``clk_dp`` except for the write ports of its
+grid rings and descriptor queues, which are on ``clk_sys``. Inside it the
+symbol path is::
+
+  grid_rings -> mapper -> ifft_engine -> stream_buffers -> playout_stage
+                  ^                                            |
+                  +------------- symbol_scheduler <------------+
+
+Grid rings and descriptor queues (``grid_rings.sv``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream has a 4,096-byte grid ring (1,024 words of 32 bits, two EBRs)
+and a descriptor queue of four entries of 32 words (words 0 to 19 used).
+The three descriptor queues of a cluster share one EBR, entry ``e`` of
+local stream ``t`` at word address ``128 t + 32 e``.
+
+The grid fetch writes a symbol's descriptor into queue entry
+``written mod 4`` and its grid bytes into the ring at the stream's write
+pointer, 4 bytes per word, byte 0 of the grid in bits 7:0 of the first
+word. Each grid starts on a word boundary, and a grid of ``B`` bytes takes
+``ceil(B / 4)`` words. The write pointer wraps at 1,024 words.
+
+Ownership crosses as two Gray-coded 3-bit counters per stream, each of
+which steps by exactly one per grid. ``grids_written`` (``clk_sys`` to
+``clk_dp``) steps after the descriptor and every grid word are written.
+``grids_released`` (``clk_dp`` to ``clk_sys``) steps when the mapper has
+read the last byte of a grid. Lengths never cross, because both sides know
+each grid's length from its descriptor. The fetch keeps the word count of
+each grid in flight and returns it to its free count when the release
+count steps. A pointer that jumps by a whole grid could be misread in one
+synchronizer sample, because several of its Gray bits change at once, and
+the count form avoids that.
+
+Ring write port, per cluster, on ``clk_sys``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``ring_wr_en``
+     - 1
+     - write strobe
+   * - ``ring_wr_stream``
+     - 2
+     - local stream 0 to 2
+   * - ``ring_wr_addr``
+     - 10
+     - word address in the ring
+   * - ``ring_wr_data``
+     - 32
+     - four grid bytes
+   * - ``desc_wr_en``
+     - 1
+     - descriptor write strobe
+   * - ``desc_wr_stream``
+     - 2
+     - local stream
+   * - ``desc_wr_addr``
+     - 7
+     - entry (bits 6:5) and word (bits 4:0)
+   * - ``desc_wr_data``
+     - 32
+     - descriptor word
+   * - ``grids_written_gray``
+     - 3 x 3
+     - per stream, Gray count, ``clk_sys``
+   * - ``grids_released_gray``
+     - 3 x 3
+     - per stream, Gray count, ``clk_dp``
+
+Each stream's head descriptor is held in registers and presented to the
+scheduler and mapper as a ``symbol_desc_t`` (``rtl/pkg/dursey_pkg.sv``),
+with ``head_valid`` set while a grid is present whose mapping has not
+started.
+
+Mapper (``mapper.sv``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+On ``start`` with a local stream number the mapper copies that stream's
+head descriptor, walks the bins in bit-reversed order (input point ``p`` is
+bin ``bitrev(p)``), finds the subcarrier and segment of each bin, reads the
+index byte from the ring and delivers one point per cycle. It raises
+``ready_next`` when it can accept the next ``start`` so that the next
+symbol's first point follows the current symbol's last point with no gap.
+It pulses the stream's release count after the last byte of a grid is
+read, and checks the grid against the descriptor faults of the
+specification.
+
+Point stream into the engine (mapper to ``ifft_engine``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``in_valid``
+     - 1
+     - a point this cycle
+   * - ``in_first``
+     - 1
+     - first point of a symbol
+   * - ``in_re``, ``in_im``
+     - 18 each
+     - point, two's complement
+   * - ``in_size``
+     - 2
+     - size code of the symbol
+   * - ``in_scale``
+     - 11
+     - ``stage_scale`` of the symbol, valid with ``in_first``
+   * - ``in_stream``
+     - 2
+     - local stream, valid with ``in_first``
+
+A symbol's N points are presented in N consecutive cycles. Idle cycles may
+fall between symbols.
+
+IFFT engine (``ifft_engine.sv``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine runs every cycle and never stalls. Its output has the same
+signals with the prefix ``out_`` (no ``out_scale``). A symbol's N output
+samples leave in natural order in N consecutive cycles, the first of them
+exactly ``IFFT_LATENCY`` cycles after the symbol's first input point, for
+every size and every order of sizes. ``IFFT_LATENCY`` is a constant in
+``dursey_pkg``.
+
+Symbol scheduler (``symbol_scheduler.sv``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler decides the next stream for the engine when the mapper
+raises ``ready_next``. It forecasts each stream buffer's free words at
+``now + IFFT_LATENCY`` from the playout schedule and applies the admission
+and earliest-deadline rules of the specification. On admission it pushes
+the symbol's playout parameters (size, CP length, window, gain, phase
+control, frame end) into the stream's playout queue.
+
+Stream buffers and playout stage (``stream_buffers.sv``, ``playout.sv``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream buffer is 4,096 words of 36 bits (eight EBRs), I in bits 35:18
+and Q in bits 17:0. The playout stage reads the three buffers in a fixed
+three-cycle rotation, applies the phase, gain and window, and presents the
+three 12-bit outputs together, updated on the sample enable.
+
+Cluster outputs, ``clk_dp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``sample_i``, ``sample_q``
+     - 3 x 12
+     - per local stream, valid on ``sample_ce``
+   * - ``primed``
+     - 1
+     - every enabled stream has its buffer filled for playout start
+   * - ``underrun``
+     - 3
+     - per stream, sticky until cleared
+   * - ``status``
+     - 3 x 8
+     - per stream, sticky descriptor and frame faults
+
+Cluster control inputs, ``clk_dp``: ``sample_ce`` (one cycle in three),
+``run`` (playout runs from the first ``sample_ce`` at which it rises),
+``subframe_pos`` (sample index in the subframe, 0 to 30,719),
+``phase_increment`` (3 x 32, per stream) and ``stream_enable`` (3).
