@@ -212,3 +212,17 @@ Cluster control inputs, ``clk_dp``: ``sample_ce`` (one cycle in three),
 ``run`` (playout runs from the first ``sample_ce`` at which it rises),
 ``subframe_pos`` (sample index in the subframe, 0 to 30,719),
 ``phase_increment`` (3 x 32, per stream) and ``stream_enable`` (3).
+
+Conventions
+-----------
+
+Every module has one clock and one reset per domain (``clk_dp`` with
+``rst_dp``, ``clk_sys`` with ``rst_sys``, and so on). Resets are active
+high, asserted asynchronously and released synchronously by the reset
+sequencer, so control state uses ``always_ff @(posedge clk or posedge rst)``.
+Datapath registers and memories carry no reset. Both ends of a crossing are
+reset together.
+
+Word 3 of a descriptor queue entry is not copied from SDRAM. The grid fetch
+writes it, with bit 0 set on the last symbol of a frame (the last symbol of
+a slot whose end-of-frame flag is set).
