@@ -226,3 +226,13 @@ reset together.
 Word 3 of a descriptor queue entry is not copied from SDRAM. The grid fetch
 writes it, with bit 0 set on the last symbol of a frame (the last symbol of
 a slot whose end-of-frame flag is set).
+
+Per-stream status bits
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream reports eight sticky status bits: 0 ``bad_size``, 1
+``bad_grid``, 2 ``bad_segment``, 3 ``overlap``, 4 ``bad_window``, 5
+``frame_length``, 6 ``underrun`` and 7 reserved. Bits 0 to 4 are the
+descriptor faults of the specification and travel with the symbol in
+``playout_params_t.faults``, so they are raised when the symbol is
+admitted.

@@ -59,6 +59,30 @@ package dursey_pkg;
     segment_t [7:0] segments;
   } symbol_desc_t;
 
+
+  // Per-symbol parameters that travel from the head descriptor, through
+  // the scheduler's playout queue, to the playout stage. Sizes and lengths
+  // are the effective ones after the descriptor fault rules.
+  typedef struct packed {
+    logic [1:0] size;
+    logic [7:0] cp_len;
+    logic [7:0] window_len;
+    logic [15:0] output_gain;
+    logic phase_enable;
+    logic [15:0] phase_offset;
+    logic frame_end;
+    logic [4:0] faults;
+  } playout_params_t;
+
+  // per-stream status bits
+  localparam int STATUS_BAD_SIZE = 0;
+  localparam int STATUS_BAD_GRID = 1;
+  localparam int STATUS_BAD_SEGMENT = 2;
+  localparam int STATUS_OVERLAP = 3;
+  localparam int STATUS_BAD_WINDOW = 4;
+  localparam int STATUS_FRAME_LENGTH = 5;
+  localparam int STATUS_UNDERRUN = 6;
+
   function automatic symbol_desc_t unpack_descriptor(input logic [20*32-1:0] words);
     symbol_desc_t d;
     d.size = words[1:0];
