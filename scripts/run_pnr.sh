@@ -1,0 +1,23 @@
+#!/bin/bash
+# Place and route one seed, write the reports and the bitstream
+set -euo pipefail
+speed=$1
+seed=$2
+out=$3
+mkdir -p "$out"
+json=${SYNTH_JSON:-build/synth/dursey_top.json}
+
+# exploratory runs only; a release run never sets it
+extra=()
+if [ "${ALLOW_FAIL:-0}" = 1 ]; then
+  extra+=(--timing-allow-fail)
+fi
+
+nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" \
+  --json "$json" --lpf constraints/dursey.lpf --placer static \
+  --report "$out/report.json" --detailed-timing-report \
+  --write "$out/routed.json" --textcfg "$out/dursey.config" \
+  --log "$out/nextpnr.log" "${extra[@]}"
+
+ecppack --compress "$out/dursey.config" "$out/dursey.bit"
+python3 scripts/pnr_summary.py "$out/report.json" > "$out/summary.md"
