@@ -449,12 +449,12 @@ and 11 are plain delays and the multiplier ahead of stage 10 passes data
 unchanged. The ``stage_scale`` bits of absent stages are ignored.
 
 The host chooses ``stage_scale`` so that no stage output can overflow. The
-reference host code in ``model/host.py`` bounds each stage's output by the
-largest number of occupied bins that any output of that stage can sum,
-times the largest point magnitude, and halves at the first stages where
-that bound would exceed the 18-bit range. A span-only rule wastes precision
-on sparse wide allocations, for example two single blocks at opposite edges
-of a 106-block carrier.
+reference host bounds each stage's output by the largest number of
+occupied bins that any output of that stage can sum, times the largest
+point magnitude, and halves only where that bound would exceed the 18-bit
+range. A span-only rule wastes precision on sparse wide allocations, for
+example two single blocks at opposite edges of a 106-block carrier. The
+rule, with a worked example, is in the section on the model below.
 
 
 Playout arithmetic
@@ -554,16 +554,23 @@ where ``s`` is the saved suffix sample. The output is
 Output level
 ~~~~~~~~~~~~
 
-The nominal output is 455 LSB RMS per component, which puts the 12-bit
-clip level of 2,047 at 4.5 sigma. The host sets ``output_gain`` so that
-``r`` has 14,560 RMS per component. EVM is judged per symbol on all its
+The nominal output is 361 LSB RMS per component, which puts the 12-bit
+clip level of 2,047 at 5.7 sigma. The host sets ``output_gain`` so that
+``r`` has 11,552 RMS per component. EVM is judged per symbol on all its
 N + CP output samples, against a double-precision reference of the same
 signal scaled to the same nominal level.
 
-The 12-bit output alone limits EVM to about -60.2 dB at nominal level
-(quantization noise of 1/sqrt(12) LSB against 455 LSB, plus rare clipping).
+The level was first planned at 455 LSB RMS, a clip at 4.5 sigma, which
+gives about -60 dB averaged over many symbols. The requirement is judged
+on every symbol, though, and a full-load symbol whose peak passes 4.5 sigma
+is clipped by 100 LSB or more and lands near -48 dB. In the model's survey
+of 1,200 random full-load symbols, 11 missed -50 dB at 454 LSB and none at
+361 LSB, where the worst was -58 dB (``runs/model-evm.md``). We keep the
+external -50 dB requirement and lower the level. The quantization floor at
+361 LSB is 20 log10(0.289 / 361) = -61.9 dB.
+
 A symbol sent 20 dB below nominal, as uplink power control can ask, has
-45.5 LSB RMS and meets a floor of 20 log10(0.289 / 45.5) = -43.9 dB. That
+36.1 LSB RMS and meets a floor of 20 log10(0.289 / 36.1) = -41.9 dB. That
 is a limit of the 12-bit interface and not of the datapath, so the -50 dB
 requirement is judged at the nominal level.
 
@@ -641,3 +648,6 @@ Clocks
 The exact PLL settings, pins and banks are in the pin and bank table and
 the PLL table of ``doc/interface.rst``. Those tables are the single source
 of the LPF and of the constraints check.
+
+
+.. include:: spec/model.rst

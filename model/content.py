@@ -84,10 +84,6 @@ class Descriptor:
         if len(self.segments) > SEGMENTS:
             raise ValueError("at most eight segments")
 
-    @property
-    def points(self):
-        return SIZES.get(self.size)
-
     def segment_list(self):
         return list(self.segments) + [INVALID_SEGMENT] * (SEGMENTS - len(self.segments))
 

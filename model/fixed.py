@@ -1,4 +1,4 @@
-"""Rounding, saturation and bit helpers shared by the model."""
+"""Rounding, saturation and bit operations used across the model."""
 
 import numpy as np
 

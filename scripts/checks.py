@@ -2,4 +2,5 @@
 
 CHECKS = [
     {"name": "tools", "stage": 0, "timeout": 60, "cmd": "scripts/check_tools.sh"},
+    {"name": "model", "stage": 1, "timeout": 600, "cmd": "make -s model-test"},
 ]
