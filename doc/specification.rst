@@ -651,3 +651,4 @@ of the LPF and of the constraints check.
 
 
 .. include:: spec/model.rst
+.. include:: spec/host-protocol.rst

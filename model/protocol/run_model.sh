@@ -20,7 +20,7 @@ run_one() {
     echo "$name: FAIL, rumur could not generate the verifier (see $work/$name.rumur.log)"
     return 1
   fi
-  if ! ${MODEL_CC:-cc} -std=c11 -O2 -mcx16 "$work/$name.c" -o "$work/$name" -lpthread \
+  if ! cc -std=c11 -O2 -mcx16 "$work/$name.c" -o "$work/$name" -lpthread \
        > "$work/$name.cc.log" 2>&1; then
     echo "$name: FAIL, the verifier did not compile (see $work/$name.cc.log)"
     return 1

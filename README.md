@@ -33,6 +33,7 @@ with `tests/known_misses.txt`. Other targets:
 | `make pack` | nextpnr-ecp5 pack for the LFE5U-85F CABGA554 |
 | `make full` | the full-size runs: place and route on four seeds, reports, bitstream |
 | `make model` | the host-protocol models (rumur, outside CI) |
+| `make model-negative` | the broken protocol variants, each of which must be caught |
 
 The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator,
 Icarus Verilog and Python 3 with NumPy and pytest. `build/` holds every
