@@ -652,3 +652,4 @@ of the LPF and of the constraints check.
 
 .. include:: spec/model.rst
 .. include:: spec/host-protocol.rst
+.. include:: spec/ifft.rst

@@ -28,7 +28,7 @@ package dursey_pkg;
 
   // Cycles from a symbol's first input point to its first output sample.
   // The engine owns the value; every other unit takes it from here.
-  localparam int IFFT_LATENCY = 2100;
+  localparam int IFFT_LATENCY = 2102;
 
   localparam int RING_WORDS = 1024;
   localparam int DESC_ENTRIES = 4;
@@ -85,6 +85,7 @@ package dursey_pkg;
 
   function automatic symbol_desc_t unpack_descriptor(input logic [20*32-1:0] words);
     symbol_desc_t d;
+    logic [8*$bits(segment_t)-1:0] flat;
     d.size = words[1:0];
     d.cp_type = words[3:2];
     d.window = words[6:4];
@@ -95,14 +96,17 @@ package dursey_pkg;
     d.grid_bytes = words[64+11:64];
     d.carrier_blocks = words[64+23:64+16];
     for (int j = 0; j < 8; j++) begin
-      d.segments[j].first_block = words[(4+2*j)*32 +: 7];
-      d.segments[j].last_block = words[(4+2*j)*32 + 8 +: 7];
-      d.segments[j].stride = words[(4+2*j)*32 + 16 +: 2];
-      d.segments[j].modulation = words[(4+2*j)*32 + 24 +: 3];
-      d.segments[j].valid = words[(4+2*j)*32 + 31];
-      d.segments[j].mask = words[(5+2*j)*32 +: 12];
-      d.segments[j].gain = words[(5+2*j)*32 + 16 +: 16];
+      segment_t segment;
+      segment.first_block = words[(4+2*j)*32 +: 7];
+      segment.last_block = words[(4+2*j)*32 + 8 +: 7];
+      segment.stride = words[(4+2*j)*32 + 16 +: 2];
+      segment.modulation = words[(4+2*j)*32 + 24 +: 3];
+      segment.valid = words[(4+2*j)*32 + 31];
+      segment.mask = words[(5+2*j)*32 +: 12];
+      segment.gain = words[(5+2*j)*32 + 16 +: 16];
+      flat[j*$bits(segment_t) +: $bits(segment_t)] = segment;
     end
+    d.segments = flat;
     return d;
   endfunction
 
