@@ -653,3 +653,4 @@ of the LPF and of the constraints check.
 .. include:: spec/model.rst
 .. include:: spec/host-protocol.rst
 .. include:: spec/ifft.rst
+.. include:: spec/clocking.rst

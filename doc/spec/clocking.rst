@@ -1,0 +1,420 @@
+Clocks and resets
+-----------------
+
+Two references clock the device. The DAC board's 30.72 MHz reference
+feeds the DAC PLL, which gives the datapath clock and the edge clock of
+the output gearing, so every sample leaves in step with the DAC. The
+25 MHz oscillator feeds the system PLL, which gives the SDRAM and host
+port clock and the control clock. The control clock never depends on the
+DAC reference, which keeps the registers, SDRAM refresh and the host port
+running while the reference is missing. Every PLL parameter is in the PLL
+table of the interface document.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 30 40
+
+   * - Clock
+     - MHz
+     - Source and settings
+     - Used by
+   * - ``clk_ref``
+     - 30.72
+     - DAC reference pin W2/W3
+     - DAC PLL input, reference divider of the clock supervisor
+   * - ``clk_dp``
+     - 92.16
+     - DAC PLL ``CLKOP``: input divided by 1, feedback by 3, VCO 552.96 MHz divided by 6
+     - clusters, frame timing, stream settings, LVDS sides (write side)
+   * - ``eclk_source``
+     - 276.48
+     - DAC PLL ``CLKOS``: VCO divided by 2, edges on every ``clk_dp`` edge
+     - ``ECLKSYNCB`` of each LVDS side (``eclk_left``, ``eclk_right``)
+   * - ``clk_out_left``, ``clk_out_right``
+     - 138.24
+     - ``CLKDIVF`` by 2 from each edge clock
+     - read side of each LVDS side
+   * - ``clk_osc``
+     - 25
+     - oscillator pin C2
+     - system PLL input
+   * - ``clk_sys``
+     - 125
+     - system PLL ``CLKOP``: input divided by 1, feedback by 5, VCO 625 MHz divided by 5
+     - SDRAM controller, grid fetch, host port, write side of the grid rings
+   * - ``clk_sys_90``
+     - 125
+     - system PLL ``CLKOS``: VCO divided by 5, 90 degrees
+     - RGMII ``TXC``
+   * - ``clk_mem_read``
+     - 125
+     - system PLL ``CLKOS2``: VCO divided by 5, 225 degrees
+     - SDRAM read capture
+   * - ``clk_ctl``
+     - 62.5
+     - system PLL ``CLKOS3``: VCO divided by 10
+     - registers, clock supervisor, reset sequencer
+   * - ``clk_eth_rx``
+     - 125
+     - ``RXC`` pin H25, running while the link is up
+     - host port receive side
+
+The read-capture phase comes from the SDRAM read budget. With the
+SDRAM clock leaving the I/O cell 3 to 5 ns after ``clk_sys`` (assumed),
+a CAS latency of 3, an access time of 5.4 ns and an output hold of 3 ns
+(assumed, typical of 133 MHz parts) and 0.5 ns of board flight each way
+(assumed), read data is valid at the capture flops from 9.4 to 16 ns
+after the ``clk_sys`` edge that launched the read clock edge, one period
+earlier than the capture edge. A capture edge 5 ns after ``clk_sys``, in
+the next period, sits 2.6 ns from the first end of that window and 3 ns
+from the other. The memory side owns this budget, and a change of phase
+goes into the PLL table.
+
+
+Resets
+~~~~~~
+
+Every reset is active high, asserted asynchronously and released on the
+third edge of its own clock through a ``cdc_reset`` synchronizer. The
+reset sequencer runs on ``clk_ctl`` and decides when each reset is
+requested. Each crossing also has a ``clk_ctl`` end, which is reset by a
+link reset in the sequencer, so both ends of a crossing are always reset
+together and released far end first.
+
+.. list-table:: Reset domains
+   :header-rows: 1
+   :widths: 16 14 34 36
+
+   * - Reset
+     - Clock
+     - Requested by
+     - Covers
+   * - ``rst_ctl``
+     - ``clk_ctl``
+     - system PLL not locked
+     - registers, clock supervisor, reset sequencer, and through it every other reset
+   * - ``rst_ref``
+     - ``clk_ref``
+     - ``rst_ctl``
+     - reference divider of the clock supervisor
+   * - ``rst_mem``
+     - ``clk_sys``
+     - ``rst_ctl``, ``COMMAND.memory_reset``
+     - SDRAM controller and grid fetch
+   * - ``rst_host``, ``rst_eth_rx``
+     - ``clk_sys``, ``clk_eth_rx``
+     - ``rst_ctl``, ``COMMAND.host_reset``
+     - host port
+   * - ``rst_ring``
+     - ``clk_sys``
+     - every datapath restart
+     - write side of the grid rings and descriptor queues in the clusters
+   * - ``rst_dp``
+     - ``clk_dp``
+     - every datapath restart
+     - clusters, frame timing, stream settings, datapath status, LVDS sides
+   * - ``rst_mem_link``, ``rst_host_link``, ``rst_dp_link``
+     - ``clk_ctl``
+     - with ``rst_mem``, ``rst_host`` and ``rst_dp``
+     - the ``clk_ctl`` end of each crossing to that domain
+
+A request holds its reset for at least 16 ``clk_ctl`` cycles. The host
+and memory resets are released 16 cycles after their request ends, and
+their link resets 8 cycles later. Every domain clock runs at 62.5 MHz or
+faster, so 8 ``clk_ctl`` cycles cover three edges of each. The one
+exception is ``clk_eth_rx``, which stops while the link is down, so
+``rst_eth_rx`` is released only when ``rgmii_rxc`` runs again. It has no
+crossing to ``clk_ctl``, and nothing waits for its release.
+
+A datapath restart goes through these steps, 8 ``clk_ctl`` cycles apart:
+
+1. ``rst_ring``, ``rst_dp`` and ``rst_dp_link`` are asserted together, and
+   ``dp_flush`` is raised to the grid fetch. The outputs are muted from
+   this moment.
+2. The sequencer waits at least 16 cycles, then until ``dp_clock_ok``,
+   ``replay_enable``, the end of any memory reset and ``dp_flush_done``.
+   The grid fetch raises ``dp_flush_done`` after its burst in flight has
+   ended and its per-stream state is cleared, which needs only
+   ``clk_sys``. The 16 cycles cover the round trip of ``dp_flush`` and its
+   answer, so an answer left over from before the restart is never taken.
+3. ``rst_ring`` is released, then ``rst_dp``, then ``rst_dp_link``.
+4. The registers hand the committed stream settings over again. When
+   ``clk_dp`` has taken them, ``dp_flush`` is lowered and the grid fetch
+   starts filling the rings.
+
+If any condition of step 2 fails during steps 3 and 4 the sequence goes
+back to step 1. No step waits on ``clk_dp`` alone, because a restart of
+``clk_dp`` is only attempted while ``dp_clock_ok`` shows it running, and
+``dp_clock_ok`` falling sends the sequence back to step 1.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - Effect
+   * - ``rst_ctl``
+     - Everything is reset, the registers take their reset values and replay stays off until the host enables it. It happens only at configuration and when the system PLL loses lock.
+   * - Memory reset
+     - The SDRAM controller initializes the SDRAMs again and the grid fetch loses its state, so the datapath restarts as well. The SDRAM content is not written by the initialization. The playlist base is handed to the grid fetch again, and replay restarts from the start of the playlist. A host memory access in flight is lost.
+   * - Host reset
+     - The host port loses its session and its stored replies and chooses a new session number. Replay and the registers are untouched. A register access in flight is dropped on both sides.
+   * - Datapath restart
+     - The outputs are muted, the rings and stream buffers are flushed, the clusters prime again and playout starts from the start of the playlist at the first frame boundary after priming. The registers keep their values and the stream settings are handed over again.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port or crossing
+     - How it is held
+   * - Register bus (``clk_sys`` to ``clk_ctl``)
+     - The slave end is reset by ``rst_host_link`` with the host port, so ``reg_ack`` is low and a request is answered only after both ends are out of reset. The host port drops ``reg_req`` while in reset.
+   * - Stream settings (``clk_ctl`` to ``clk_dp``)
+     - The source end is reset by ``rst_dp_link``, which is released after ``rst_dp``, so nothing is offered to a datapath in reset.
+   * - Datapath status (``clk_dp`` to ``clk_ctl``)
+     - The target end is reset by ``rst_dp_link``. Status read while the datapath is down shows it stopped.
+   * - Playlist base and memory status (``clk_ctl`` and ``clk_sys``)
+     - Both ends are reset by ``rst_mem`` and ``rst_mem_link``, and the base is sent again after the release.
+   * - Grid ring write ports (``clk_sys`` to ``clk_dp``)
+     - ``dp_flush`` stays high from before ``rst_ring`` and ``rst_dp`` are asserted until after both are released, and the grid fetch writes nothing while it is high.
+   * - SDRAM host ports
+     - The memory side keeps ``host_wr_ready`` and ``host_rd_ready`` low while in reset.
+   * - LVDS outputs
+     - The LVDS sides send zeros while ``rst_dp`` is asserted or playout is stopped.
+
+The tests of each domain reset alone, in mid-traffic, with an access in
+the first cycle after the reset ends, belong to the top-level testbench.
+The self-check of the top level covers the datapath restart, the memory
+and host resets and the first register access after a host reset.
+
+
+Loss and return of the DAC reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock supervisor divides ``clk_ref`` by 16 in its own domain and
+synchronizes the divided square wave into ``clk_ctl`` with two flops. Its
+level changes every 8 reference cycles (260 ns), so every level is seen
+about 16 times. A stall timer declares the reference lost when the
+square wave has not changed for 40 ``clk_ctl`` cycles (640 ns). A window
+counter counts its rising edges over 65,536 ``clk_ctl`` cycles
+(1.049 ms). At 30.72 MHz the window holds 2,013.3 edges, and the band of
+2,003 to 2,023 edges is 0.5% either way. The oscillator's own error is
+far inside that.
+
+A reference counts as good while it toggles and the last full window was
+in band and had no stall. When it is lost, out of band or the DAC PLL
+drops lock:
+
+1. ``dp_clock_ok`` falls and the sequencer starts a datapath restart at
+   once, which mutes the outputs. A stopped reference is muted within
+   0.75 us of its last edge (640 ns of stall, two synchronizer flops and
+   two register stages), and one out of band within two windows.
+2. 64 ``clk_ctl`` cycles (1.02 us) later the DAC PLL is put in reset, so
+   that the LVDS sides have shifted their zeros out while the edge clock
+   still runs.
+3. The registers, SDRAM refresh and the host port carry on.
+   ``EVENTS`` records the cause and ``RELOCK_COUNT`` counts the loss.
+
+When the reference comes back, the first full window that is in band and
+free of stalls releases the DAC PLL reset. Once the PLL has reported lock
+for 131,072 ``clk_ctl`` cycles (2.1 ms) without a break, ``dp_clock_ok``
+rises and the datapath restart goes on as above. Playout then restarts
+from the start of the playlist at the first frame-sync pulse after
+priming, with no host action, as long as ``replay_enable`` stays set.
+
+Because ``clk_dp`` is exactly three times the reference and the PLL
+feeds back internally, the ``clk_dp`` edges keep the same phase to the
+reference after every relock, and so does the frame-sync sampling.
+
+
+Frame-sync sampling
+~~~~~~~~~~~~~~~~~~~
+
+``frame_sync`` is captured on ``clk_dp`` by a flop in its I/O cell,
+passes one more flop and is edge-detected, so the frame starts two
+``clk_dp`` cycles after the capture edge (``frame_boundary`` and
+``fs_event`` high, first ``sample_ce`` of the frame). The capture is
+deterministic only if the pulse edge stays clear of the capture flop's
+setup and hold window, so we assume the following of the tester.
+
+.. list-table:: Frame-sync assumptions
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Rising edge at the pin, after a ``clk_dp`` capture edge (assumed)
+     - 1.5 to 9.35 ns, modulo 10.85 ns
+   * - Pulse width and low time (assumed)
+     - at least 22 ns each
+   * - Pulse period (assumed)
+     - 10 ms, 307,200 reference periods
+
+Capture edges fall ``d``, ``d`` + 10.85 ns and ``d`` + 21.70 ns after
+each rising edge of ``clk_ref`` at its pin, where ``d`` is the delay from
+the ``clk_ref`` pin through the DAC PLL and the clock tree to the capture
+flop, less the delay from the ``frame_sync`` pin to its D input. The tester's pulse is synchronous to
+the DAC reference, so its edge keeps one position against the capture
+edges. The window leaves 1.5 ns on either side for setup, hold, PLL
+jitter and the spread of ``d`` across process, voltage and temperature.
+``d`` has to be taken from the routed design at both speed grades, which
+has not been done yet, and the DAC board and tester set-up must then put
+the pulse inside the window.
+
+The first pulse after a reset sets up the frame grid. A frame is
+921,600 ``clk_dp`` cycles, and ``sample_ce`` marks one cycle in three
+from the frame start, with ``subframe_pos`` counting 0 to 30,719 in each
+subframe. A pulse that arrives on the grid (in the last cycle of a frame,
+seen after the two flops) is on time.
+
+Priming and start
+~~~~~~~~~~~~~~~~~
+
+After a datapath restart the clusters have empty rings and stream
+buffers. The grid fetch fills the rings once ``dp_flush`` falls, the
+clusters prime their buffers and raise ``primed``. Frame timing starts
+playout (``run``) at the first frame boundary of the grid at which every
+cluster is primed and the stream settings have been taken, so the first
+sample of the first frame leaves a fixed time after the frame-sync edge.
+That time does not depend on how long priming took, on the numerology or
+on the restart, only on whole frames. ``run`` stays high until the next
+restart.
+
+Slips and missing pulses
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pulse anywhere else on the grid is a slip. Frame timing lowers ``run``
+at once, which mutes the outputs, and holds ``slip_request`` until it is
+reset. The sequencer sees it within three ``clk_ctl`` cycles and restarts
+the datapath exactly as after a relock: flush, prime, and start at the
+first boundary of the grid that the next pulse sets up. A late pulse
+counts first as a missing pulse at the boundary it missed and then as a
+slip.
+
+A frame boundary that passes without a pulse is bridged by the local
+count. ``MISSING_COUNT`` and ``EVENTS.missing_pulse`` record it and
+playout carries on. A tester that gives only one pulse at the start is
+served the same way, with one missing pulse counted every frame.
+
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Every crossing is listed below with its synchronizer and the bound that
+makes it safe. A held word is written before its request rises and stays
+unchanged until the acknowledge has come back, so its paths only need a
+routed delay, less that of the request, below the period named in the
+last column. Those delays must be reported from the routed design at
+both speed grades. This has not been run yet, because the clusters, the
+memory side and the LVDS sides are not complete.
+
+.. list-table:: Clock crossings
+   :header-rows: 1
+   :widths: 16 26 24 34
+
+   * - From, to
+     - Signals
+     - Synchronizer
+     - Bound
+   * - ``clk_ref``, ``clk_ctl``
+     - reference divided by 16
+     - two flops (``cdc_sync``)
+     - one bit, each level lasts 16 ``clk_ctl`` cycles
+   * - DAC PLL lock, ``clk_ctl``
+     - ``LOCK``
+     - two flops
+     - one bit, used only after a settling time
+   * - system PLL lock, ``clk_ctl``
+     - ``LOCK``
+     - ``cdc_reset``
+     - asynchronous assertion, release on the third edge
+   * - ``clk_ctl``, every domain
+     - reset requests
+     - ``cdc_reset`` in the target domain
+     - asynchronous assertion, release on the third edge
+   * - ``clk_ctl``, ``clk_sys``
+     - ``dp_flush``, ``replay_enable``
+     - two flops
+     - levels, ``dp_flush`` resets high
+   * - ``clk_sys``, ``clk_ctl``
+     - ``dp_flush_done``
+     - two flops
+     - level, read only after 16 cycles of ``dp_flush``
+   * - ``clk_dp``, ``clk_ctl``
+     - ``slip_request``, ``settings_valid``, ``run``
+     - two flops
+     - levels held until the next restart
+   * - ``clk_sys``, ``clk_ctl``
+     - register request (``reg_req`` with ``reg_we``, ``reg_addr``, ``reg_wdata``)
+     - two flops on ``reg_req``, held data
+     - data paths less ``reg_req`` below 16 ns
+   * - ``clk_ctl``, ``clk_sys``
+     - register answer (``reg_ack`` with ``reg_rdata``, ``reg_error``)
+     - two flops on ``reg_ack`` in the host port, held data
+     - data paths less ``reg_ack`` below 8 ns
+   * - ``clk_ctl``, ``clk_dp``
+     - stream settings, 396 bits
+     - ``cdc_handshake``, held committed set
+     - data paths less request below 10.8 ns
+   * - ``clk_dp``, ``clk_ctl``
+     - datapath status snapshot, 154 bits
+     - ``cdc_handshake``, captured copy
+     - data paths less request below 16 ns
+   * - ``clk_ctl``, ``clk_sys``
+     - playlist base, 27 bits
+     - ``cdc_handshake``, captured copy
+     - data paths less request below 8 ns
+   * - ``clk_sys``, ``clk_ctl``
+     - memory status snapshot, 90 bits
+     - ``cdc_handshake``, captured copy
+     - data paths less request below 16 ns
+   * - ``clk_sys``, ``clk_ctl``
+     - host port receive counts, 16 bits
+     - ``event_tally`` and ``cdc_handshake``, captured copy
+     - data paths less request below 16 ns
+   * - ``clk_ctl``, ``clk_sys``
+     - ``host_session``, 32 bits
+     - none, held from the start of a port reset
+     - the port reads it after its reset ends, at least 24 ``clk_ctl`` cycles (384 ns) after it changed
+   * - ``clk_ctl``, ``clk_sys``
+     - ``measure_clear``
+     - toggle and two flops (``cdc_pulse``)
+     - one bit
+   * - ``frame_sync`` pin, ``clk_dp``
+     - frame-sync pulse
+     - I/O-cell flop and one more flop
+     - the assumed window above
+   * - ``clk_sys``, ``clk_dp``
+     - grid ring and descriptor queue contents
+     - dual-clock RAM, ownership by Gray counts that step by one (``grids_written_gray``, ``grids_released_gray``), two flops
+     - a word is read only after its count has crossed
+   * - ``clk_dp``, ``clk_sys``
+     - ``playing_frame_gray``
+     - Gray code stepping once a frame, two flops in the memory side
+     - one bit changes per frame
+   * - ``clk_dp``, ``clk_out_left``, ``clk_out_right``
+     - 144-bit sample words, edge-clock start
+     - FIFO read on a fixed schedule, launched on coinciding edges
+     - given by the LVDS sides, at 3.62 ns
+   * - ``clk_eth_rx``, ``clk_sys``
+     - received frames
+     - Gray-pointer FIFO of whole frames
+     - host port, not built yet
+   * - ``clk_sys``, ``clk_mem_read``
+     - SDRAM read data
+     - capture flops in the I/O cells, fixed phase
+     - memory side read budget
+
+``clk_sys`` and ``clk_ctl`` come from one VCO and share every second
+``clk_sys`` edge, but the crossings between them are built as if they
+were unrelated, so a later change of either divider cannot break them.
+nextpnr judges each clock alone and does not time these paths, which is
+why their bounds are argued here and checked on the routed delays.
