@@ -3,4 +3,7 @@
 CHECKS = [
     {"name": "tools", "stage": 0, "timeout": 60, "cmd": "scripts/check_tools.sh"},
     {"name": "model", "stage": 1, "timeout": 600, "cmd": "make -s model-test"},
+    {"name": "constraints", "stage": 1, "timeout": 600, "cmd": "make -s constraints-check"},
+    {"name": "ifft-selfcheck", "stage": 1, "timeout": 900, "cmd": "make -s ifft-selfcheck"},
+    {"name": "top-selfcheck", "stage": 1, "timeout": 1200, "cmd": "make -s top-selfcheck"},
 ]
