@@ -1,0 +1,237 @@
+Verification
+============
+
+Unit testbenches
+----------------
+
+Three units are checked on their own against the bit-exact model: the
+IFFT engine, the LVDS framer of each side and a whole cluster. Every
+testbench is written from the specification and the port lists, and
+takes its expected values from ``python3 -m model.vectors``. Each one runs
+from a single make target, which writes the vectors into
+``$(BUILD)/tb/<target>/``, builds the testbench with Verilator, runs it
+and compares every sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 44
+
+   * - Target
+     - Unit
+     - Vectors
+     - What is compared
+   * - ``tb-ifft``
+     - ``ifft_engine``
+     - ``ifft``
+     - every output sample, ``out_first``, ``out_size``, ``out_stream`` and the latency of every symbol
+   * - ``tb-framer``
+     - ``lvds_side``, both sides, with the ECP5 primitive models
+     - ``top``, scenario ``cluster-mix``
+     - every bit of every pair as the DAC board receives it, the frame and clock patterns, muting and the underrun flag
+   * - ``tb-cluster``
+     - ``cluster``
+     - ``top``, scenarios ``cluster-mix`` and ``numerology-change``
+     - every 12-bit output of the three streams from playout start, and the status bits
+
+A testbench ends with the line ``<target>: N passed, M failed``. The make
+target fails when M is not zero, when N is zero, and when the testbench
+crashes, times out (170 s, ``UNIT_TIMEOUT``) or ends without that line.
+A vector line that does not parse, a missing file and vector files of
+unequal length stop the run as a failure.
+
+IFFT engine
+~~~~~~~~~~~
+
+The testbench plays the ``ifft`` vectors twice, and then the first eleven
+symbols again around two resets. The first pass sends all
+26 symbols back to back, so every ordered pair of sizes meets with no
+gap, and the testbench counts that each of the nine pairs did. The
+second pass puts idle cycles before about a third of the symbols, cycling
+through gaps of one cycle, a few cycles, about ``IFFT_LATENCY`` and up to
+three times ``IFFT_LATENCY``, so the engine is also restarted from a
+partly filled and from a drained pipeline. During idle cycles every input
+except ``in_valid`` carries random values, and ``in_scale`` and
+``in_stream`` are random on every point except the first of a symbol,
+because they are only valid with ``in_first``. Each symbol gets a random
+local stream.
+
+The third pass resets the engine twice, once for three cycles in the middle
+of a symbol's input and once for a single cycle while only outputs are
+due. Every input, ``in_valid`` and ``in_first`` included, carries random
+values during the reset, and the next symbol starts in the first cycle
+after the release, as the first symbol of the run does after the initial
+reset. ``out_valid`` must be low during a reset and must stay low until
+the first symbol that entered after it comes out, and every symbol must
+either come out whole or have been cut by a reset.
+
+Every output cycle is checked against the symbol that is due in it. The
+first sample of a symbol must come exactly ``dursey_pkg::IFFT_LATENCY``
+cycles after its first input point. ``out_valid`` must be high on exactly
+the N cycles of the symbol and ``out_first`` on its first sample only.
+``out_size`` and ``out_stream`` are compared on every sample, because the
+engine holds them from one ``out_first`` to the next. An ``out_valid``
+with no sample due is an error.
+
+LVDS framer
+~~~~~~~~~~~
+
+Both sides are built, ``lvds_side`` with ``SIDE`` 0 and 1, on clocks from
+the ``EHXPLLL`` model set up as in the PLL table of ``doc/interface.rst``
+and fed by a 30.72 MHz reference. The sample words are the model's
+stream outputs, streams 0 to 5 on the left and 6 to 11 on the right, one
+per sample enable. ``fs_event`` comes with the enable ahead of each
+frame's first word, ``frame_first`` marks that word and ``mute`` is set
+per word.
+
+``tb/models/lvds_receiver.sv`` stands for the DAC board. It reads every
+pin a quarter of a clock period after each edge of the forwarded clock,
+takes the first rising edge of the frame pair as the start of a sample
+period and from there cuts every pair into 18-bit groups, first bit
+first. A later rise of the frame pair off a group boundary counts as a
+framing error.
+
+The testbench maps the first received period that carries the frame-start
+pattern to the first word it played, and from there every received period
+to one driven word, so the latency from ``fs_event`` to the pins is
+checked to stay constant. For each period it checks:
+
+* the clock pair carries ``101010101010101010``,
+* a played word shows the frame pattern, or the frame-start pattern on a
+  frame's first word,
+* every data pair carries the model's bits for that word, which the
+  testbench first checks against the specification's layout of the
+  144-bit word,
+* a muted word shows zeros on every data pair and the frame pair,
+* no pin shows a one before the first played frame.
+
+The frames are 1,536 (muted), 2,048, 1,540, 4,000 (muted from word
+1,000), 1,024 (muted), 3,072, 307,200, 6,144 and 1,000 (muted) samples
+long. Only one has the device's full length, so the run sees six frame
+starts in about half a minute. ``underrun`` must stay low on every
+``clk_dp`` cycle from the first ``ready`` to the end of the played words,
+and ``ready`` must never fall.
+
+Cluster
+~~~~~~~
+
+The cluster runs on a 125 MHz ``clk_sys`` and a 92.16 MHz ``clk_dp`` with
+no phase relation. ``tb/unit/cluster/ring_feed.py`` walks the model's
+SDRAM image as the grid fetch does and writes, for each local stream, the
+descriptor words (word 3 holding the end-of-frame bit) and grid words in
+playlist order, with enough symbols to run 16,384 samples past the
+compared ones.
+
+``tb/models/ring_writer.sv`` plays the grid fetch. It keeps a word count
+per grid in flight, starts a stream's next grid only when its descriptor
+queue and ring have room, writes the descriptor into queue entry
+``written mod 4`` and the grid from the stream's write pointer, and steps
+``grids_written_gray`` one grid at a time after the last word. It reads
+``grids_released_gray`` through two flops and returns the words of the
+oldest grid when it steps. Streams are served round robin in runs of the
+descriptor or at most 64 words, and each grid waits a random 0 to 800
+``clk_sys`` cycles (6.4 us) after it becomes possible, which stands for
+the fetch latency.
+
+The testbench makes the frame timing as the frame-timing unit does: a
+sample enable one ``clk_dp`` cycle in three, ``subframe_pos``, and
+``frame_boundary`` with the enable of a frame's first sample. The first
+frame boundary comes 16,384 samples after reset (``+first_boundary``),
+and ``run`` rises with the first boundary at which ``primed`` is high.
+Playout launches on that enable, and the cluster section of the
+specification puts sample ``m - 5`` on the outputs during the enable of
+sample period ``m``. Sample k of the model must therefore be on
+``sample_i`` and ``sample_q`` at the (k + 5)-th enable after the launch,
+for all three streams and all 20,480 compared samples. The status bits are
+one-cycle pulses, so they are gathered on every ``clk_dp`` cycle from reset
+to the last compared sample. No stream may pulse ``underrun``, and the
+gathered bits must equal the model's status.
+
+.. list-table:: Cluster cases
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Case
+     - Vectors
+     - Streams
+   * - ``mix-2048-512-512``
+     - ``cluster-mix``, cluster 0
+     - 2,048 + 512 + 512
+   * - ``mix-2048-1024-512``
+     - ``cluster-mix``, cluster 1
+     - 2,048 + 1,024 + 512
+   * - ``all-512-extended``
+     - ``cluster-mix``, cluster 2
+     - three 512-point streams with extended CP
+   * - ``all-2048-aligned``
+     - ``cluster-mix``, cluster 3
+     - three aligned 2,048-point streams, the scheduler's worst case
+   * - ``numerology-change-a``
+     - ``numerology-change``, cluster 0
+     - 2,048 to 512, 512 to 2,048 and 1,024 to 512 extended at sample 15,360
+   * - ``numerology-change-b``
+     - ``numerology-change``, cluster 1
+     - 512 extended to 1,024, 2,048 to 1,024 and 1,024 to 2,048
+   * - ``starved-fetch``
+     - ``cluster-mix``, cluster 0
+     - every grid held back 40,000 ``clk_sys`` cycles (320 us), so the streams starve. Every stream whose output strays from the model must pulse ``underrun``
+
+The margin between a symbol's last written sample and its playout start
+cannot be seen at the cluster ports, because no port shows the stream
+buffer writes. The testbench bounds it instead. A grid is released
+somewhere within its symbol's N input cycles, so the last write lies
+between the release plus ``IFFT_LATENCY`` minus N and the release plus
+``IFFT_LATENCY`` (plus the mapper's own few cycles of pipeline). It
+prints both bounds for the tightest symbol of each case.
+
+Running them
+------------
+
+.. code-block:: sh
+
+   make tb-ifft
+   make tb-framer
+   make tb-cluster
+   make tb-unit          # all three
+
+``UNIT_SEED`` (default 1) sets the seed of the vectors and of the
+testbenches' random choices. A testbench binary can be run again by hand
+from its build folder. These plusargs help with a failure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Plusarg
+     - Effect
+   * - ``+max_reports=N``
+     - cluster: print the first N mismatches instead of 12
+   * - ``+output_delay=N``
+     - cluster: expect sample k on the (k + N)-th enable after the launch instead of the (k + 5)-th, for diagnosis only
+   * - ``+fetch_wait_min=N``, ``+fetch_wait_max=N``
+     - cluster: range of the ring writer's wait per grid, in ``clk_sys`` cycles
+   * - ``+fetch_gap_max=N``
+     - cluster: idle ``clk_sys`` cycles between two runs of the ring writer, 4 by default
+   * - ``+gap_percent=N``
+     - IFFT: share of symbols in the second pass that follow idle cycles, 30 by default
+
+When a cluster stream does not match, the testbench also looks for the
+same output at up to eight enables earlier or later and says so, which
+separates a latency difference from an arithmetic one.
+
+Not covered
+-----------
+
+* Resets in mid-traffic of either domain of the cluster or of the framer,
+  and restarts of the edge clock, are left to the top-level testbench. The
+  framer runs one start-up from one PLL lock, so the constant latency from
+  ``fs_event`` to the pins is checked within a run but not across
+  restarts.
+* The framer is muted only at an even distance from a frame's first word,
+  because it sends two sample periods as one gearing group, and the
+  specification does not say what an odd mute edge does to the other
+  half of the group.
+* Frames of the framer testbench are shorter than the device's, except
+  one, and every length is a multiple of four samples.
+* The descriptor faults, the frame-length check and disabled streams are
+  not exercised in the cluster, whose content is always valid.
+* The testbenches run in Verilator only, so they see no unknown values.

@@ -1,0 +1,407 @@
+// One cluster fed by the ring writer, every output sample against the model
+module cluster_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import dursey_pkg::*;
+
+  int max_reports = 12;
+  localparam int OFFSET_SEARCH = 8;
+
+  // clocks and resets
+  logic clk_sys = 1'b0;
+  logic clk_dp = 1'b0;
+  logic rst_sys = 1'b1;
+  logic rst_dp = 1'b1;
+
+  always #4ns clk_sys = ~clk_sys;
+
+  initial begin
+    #1.3ns;
+    forever #5.4253ns clk_dp = ~clk_dp;
+  end
+
+  // cluster and ring writer
+  logic ring_wr_en;
+  logic [1:0] ring_wr_stream;
+  logic [9:0] ring_wr_addr;
+  logic [31:0] ring_wr_data;
+  logic desc_wr_en;
+  logic [1:0] desc_wr_stream;
+  logic [6:0] desc_wr_addr;
+  logic [31:0] desc_wr_data;
+  logic [2:0][2:0] grids_written_gray;
+  logic [2:0][2:0] grids_released_gray;
+
+  logic sample_ce = 1'b0;
+  logic run = 1'b0;
+  logic [14:0] subframe_pos = '0;
+  logic frame_boundary = 1'b0;
+  logic [2:0][31:0] phase_increment = '0;
+  logic [2:0] stream_enable = 3'b111;
+
+  logic [2:0][11:0] sample_i;
+  logic [2:0][11:0] sample_q;
+  logic primed;
+  logic [2:0][7:0] status;
+
+  cluster dut (
+    .clk_sys, .rst_sys, .clk_dp, .rst_dp,
+    .ring_wr_en, .ring_wr_stream, .ring_wr_addr, .ring_wr_data,
+    .desc_wr_en, .desc_wr_stream, .desc_wr_addr, .desc_wr_data,
+    .grids_written_gray, .grids_released_gray,
+    .sample_ce, .run, .subframe_pos, .frame_boundary, .phase_increment, .stream_enable,
+    .sample_i, .sample_q, .primed, .status
+  );
+
+  logic loaded;
+  int grids_written [3];
+  int grids_released [3];
+  int longest_wait;
+  int protocol_errors;
+
+  ring_writer writer (
+    .clk_sys, .rst_sys,
+    .ring_wr_en, .ring_wr_stream, .ring_wr_addr, .ring_wr_data,
+    .desc_wr_en, .desc_wr_stream, .desc_wr_addr, .desc_wr_data,
+    .grids_written_gray, .grids_released_gray,
+    .loaded, .grids_written, .grids_released, .longest_wait, .protocol_errors
+  );
+
+  // vectors
+  string name;
+  logic [23:0] expected [3][$];
+  logic [7:0] expect_status [3];
+  int samples;
+  int symbol_start [3][$];
+  int symbol_size [3][$];
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic report(input string message);
+    failed++;
+    if (failed <= max_reports) $display("%s: %s", name, message);
+  endtask
+
+  task automatic finish_run();
+    $display("%s: %0d passed, %0d failed", name, passed, failed);
+    if (failed != 0 || passed == 0) $fatal(1);
+    $finish;
+  endtask
+
+  task automatic fail_setup(input string message);
+    report(message);
+    finish_run();
+  endtask
+
+  task automatic read_vectors(input string directory);
+    int handle;
+    int line;
+    string text;
+    logic [15:0] i;
+    logic [15:0] q;
+    logic [35:0] increment;
+    logic [11:0] status_bits;
+    int start;
+    int cp;
+    int size;
+
+    handle = $fopen({directory, "/config.hex"}, "r");
+    if (handle == 0) fail_setup({"cannot open ", directory, "/config.hex"});
+    for (int t = 0; t < 3; t++) begin
+      if ($fgets(text, handle) <= 0 || $sscanf(text, "%h %h", increment, status_bits) != 2
+          || $isunknown({increment, status_bits}) || increment > 36'hffffffff || status_bits > 12'hff)
+        fail_setup($sformatf("config.hex line %0d does not parse", t + 1));
+      phase_increment[t] = increment[31:0];
+      expect_status[t] = status_bits[7:0];
+    end
+    $fclose(handle);
+
+    for (int t = 0; t < 3; t++) begin
+      automatic string file = $sformatf("%s/expect_%0d.hex", directory, t);
+      handle = $fopen(file, "r");
+      if (handle == 0) fail_setup({"cannot open ", file});
+      line = 0;
+      while ($fgets(text, handle) > 0) begin
+        line++;
+        if ($sscanf(text, "%h %h", i, q) != 2 || $isunknown({i, q}) || i > 16'hfff || q > 16'hfff)
+          fail_setup($sformatf("expect_%0d.hex line %0d does not parse", t, line));
+        // Queues in an array are pushed through constant indices, because a
+        // push through a variable index lands in the wrong queue in the
+        // simulator release we use (5.046).
+        case (t)
+          0: expected[0].push_back({i[11:0], q[11:0]});
+          1: expected[1].push_back({i[11:0], q[11:0]});
+          default: expected[2].push_back({i[11:0], q[11:0]});
+        endcase
+      end
+      $fclose(handle);
+
+      file = $sformatf("%s/starts_%0d.txt", directory, t);
+      handle = $fopen(file, "r");
+      if (handle == 0) fail_setup({"cannot open ", file});
+      line = 0;
+      while ($fgets(text, handle) > 0) begin
+        line++;
+        if ($sscanf(text, "%d %d %d", start, cp, size) != 3)
+          fail_setup($sformatf("starts_%0d.txt line %0d does not parse", t, line));
+        case (t)
+          0: begin symbol_start[0].push_back(start); symbol_size[0].push_back(size); end
+          1: begin symbol_start[1].push_back(start); symbol_size[1].push_back(size); end
+          default: begin symbol_start[2].push_back(start); symbol_size[2].push_back(size); end
+        endcase
+      end
+      $fclose(handle);
+    end
+
+    samples = expected[0].size();
+    if (samples == 0) fail_setup("no expected samples");
+    if (expected[1].size() != samples || expected[2].size() != samples)
+      fail_setup("expected streams differ in length");
+  endtask
+
+  // Frame timing as the frame-timing unit gives it: a sample enable one
+  // cycle in three, the subframe position, and the frame boundary on the
+  // enable of a frame's first sample. run rises with the first boundary
+  // after primed.
+  localparam int FRAME = FRAME_SAMPLES;
+  int first_boundary;
+  int sample_count;
+  int phase = 0;
+  longint dp_cycle = 0;
+  longint run_cycle = -1;
+  int enables_since_run = 0;
+
+  always @(posedge clk_dp) begin
+    dp_cycle <= dp_cycle + 1;
+    if (rst_dp) begin
+      phase <= 0;
+      sample_ce <= 1'b0;
+      frame_boundary <= 1'b0;
+    end else begin
+      automatic int next_phase = phase == 2 ? 0 : phase + 1;
+      automatic bit next_ce = next_phase == 0;
+      automatic int next_count = sample_count + int'(next_ce);
+      phase <= next_phase;
+      sample_ce <= next_ce;
+      if (next_ce) begin
+        sample_count <= next_count;
+        subframe_pos <= 15'(next_count % SUBFRAME_SAMPLES);
+        frame_boundary <= next_count % FRAME == 0;
+        if (next_count % FRAME == 0 && primed && !run) begin
+          run <= 1'b1;
+          run_cycle <= dp_cycle + 1;
+        end
+      end else begin
+        frame_boundary <= 1'b0;
+      end
+    end
+  end
+
+  // Output check. Playout launches on the enable at which run rises, and
+  // the values present on the enable of sample period m belong to sample
+  // m - PLAYOUT_DELAY, as the cluster section of the specification gives
+  // them. Another delay can be tried with +output_delay for diagnosis only.
+  localparam int PLAYOUT_DELAY = 5;
+  int output_delay = PLAYOUT_DELAY;
+
+  // With +expect_underrun the ring writer is slowed until the streams starve,
+  // and the check is that every stream that strays from the model says so.
+  bit expect_underrun;
+  int stream_wrong [3];
+  int stream_passed [3];
+  int first_error [3];
+  logic [23:0] seen [3][$];
+  bit window_done = 1'b0;
+
+  always @(posedge clk_dp) begin
+    if (run && sample_ce) begin
+      if (enables_since_run >= output_delay && enables_since_run < samples + output_delay) begin
+        automatic int k = enables_since_run - output_delay;
+        for (int t = 0; t < 3; t++) begin
+          automatic logic [23:0] got = {sample_i[t], sample_q[t]};
+          automatic logic [23:0] want;
+          case (t)
+            0: want = expected[0][k];
+            1: want = expected[1][k];
+            default: want = expected[2][k];
+          endcase
+          case (t)
+            0: seen[0].push_back(got);
+            1: seen[1].push_back(got);
+            default: seen[2].push_back(got);
+          endcase
+          if (got === want) begin
+            if (!expect_underrun) passed++;
+            stream_passed[t]++;
+          end else begin
+            if (first_error[t] < 0) first_error[t] = k;
+            stream_wrong[t]++;
+            if (!expect_underrun)
+              report($sformatf("stream %0d sample %0d is %03h %03h, expected %03h %03h", t, k,
+                               got[23:12], got[11:0], want[23:12], want[11:0]));
+          end
+        end
+        if (k == samples - 1) window_done = 1'b1;
+      end
+      enables_since_run <= enables_since_run + 1;
+    end
+  end
+
+  // Status bits are one-cycle pulses, so they are gathered on every clk_dp
+  // cycle from reset to the end of the compared samples.
+  logic [7:0] status_seen [3];
+
+  always @(posedge clk_dp) begin
+    if (!rst_dp && !window_done) begin
+      for (int t = 0; t < 3; t++) begin
+        if (status[t][STATUS_UNDERRUN] && !status_seen[t][STATUS_UNDERRUN] && !expect_underrun)
+          report($sformatf("stream %0d underrun %0d sample enables after run", t, enables_since_run));
+        status_seen[t] |= status[t];
+      end
+    end
+  end
+
+  // release times, for the margin that the ports show
+  longint release_cycle [3][$];
+  logic [2:0][2:0] released_last = '0;
+
+  always @(posedge clk_dp) begin
+    if (!rst_dp) begin
+      for (int t = 0; t < 3; t++)
+        if (grids_released_gray[t] != released_last[t]) begin
+          case (t)
+            0: release_cycle[0].push_back(dp_cycle);
+            1: release_cycle[1].push_back(dp_cycle);
+            default: release_cycle[2].push_back(dp_cycle);
+          endcase
+        end
+      released_last <= grids_released_gray;
+    end
+  end
+
+  // A symbol's last write falls between release + IFFT_LATENCY - N and
+  // release + IFFT_LATENCY plus the mapper's own pipeline, because the grid
+  // is released somewhere inside the symbol's N input cycles.
+  task automatic report_margins();
+    longint lowest_low = longint'(1) << 40;
+    longint lowest_high = longint'(1) << 40;
+    int worst_stream = -1;
+    int worst_symbol = -1;
+    for (int t = 0; t < 3; t++) begin
+      automatic int count = release_cycle[t].size();
+      for (int k = 0; k < count; k++) begin
+        automatic longint start;
+        automatic longint released;
+        automatic longint high;
+        automatic longint low;
+        automatic int size;
+        case (t)
+          0: begin start = symbol_start[0][k]; size = symbol_size[0][k]; released = release_cycle[0][k]; end
+          1: begin start = symbol_start[1][k]; size = symbol_size[1][k]; released = release_cycle[1][k]; end
+          default: begin start = symbol_start[2][k]; size = symbol_size[2][k]; released = release_cycle[2][k]; end
+        endcase
+        if (start >= samples) continue;
+        high = run_cycle + 3 * start - (released + IFFT_LATENCY);
+        low = high - size;
+        if (high < lowest_high) begin
+          lowest_high = high;
+          lowest_low = low;
+          worst_stream = t;
+          worst_symbol = k;
+        end
+      end
+    end
+    if (worst_stream >= 0)
+      $display("%s: tightest symbol stream %0d symbol %0d: margin between %0d and %0d clk_dp cycles (not observable exactly at the ports)",
+               name, worst_stream, worst_symbol, lowest_low, lowest_high);
+  endtask
+
+  // On mismatches, look for a constant output delay over the first symbols.
+  task automatic report_offset();
+    for (int t = 0; t < 3; t++)
+      if (first_error[t] >= 0)
+        for (int shift = -OFFSET_SEARCH; shift <= OFFSET_SEARCH; shift++) begin
+          automatic int matched = 0;
+          automatic int span = samples < 4096 ? samples - 2 * OFFSET_SEARCH : 4096;
+          for (int k = OFFSET_SEARCH; k < OFFSET_SEARCH + span; k++) begin
+            automatic logic [23:0] want;
+            automatic logic [23:0] got;
+            case (t)
+              0: begin want = expected[0][k]; got = seen[0][k + shift]; end
+              1: begin want = expected[1][k]; got = seen[1][k + shift]; end
+              default: begin want = expected[2][k]; got = seen[2][k + shift]; end
+            endcase
+            if (want == got) matched++;
+          end
+          if (shift != 0 && matched > span - span / 100)
+            $display("%s: stream %0d output matches the model in %0d of %0d samples %0d sample enables later",
+                     name, t, matched, span, shift);
+        end
+  endtask
+
+  // run control
+  int limit_samples;
+
+  initial begin
+    string directory;
+
+    if (!$value$plusargs("name=%s", name)) name = "tb-cluster";
+    void'($value$plusargs("max_reports=%d", max_reports));
+    expect_underrun = $test$plusargs("expect_underrun");
+    if ($value$plusargs("output_delay=%d", output_delay))
+      $display("%s: output delay %0d sample enables instead of %0d, for diagnosis only", name,
+               output_delay, PLAYOUT_DELAY);
+    if (!$value$plusargs("vectors=%s", directory)) fail_setup("+vectors=DIR is missing");
+    if (!$value$plusargs("first_boundary=%d", first_boundary)) first_boundary = 16384;
+    for (int t = 0; t < 3; t++) first_error[t] = -1;
+    read_vectors(directory);
+    sample_count = FRAME - first_boundary;
+    $display("%s: %0d samples per stream, first frame boundary %0d samples after reset", name,
+             samples, first_boundary);
+
+    repeat (10) @(posedge clk_sys);
+    rst_sys <= 1'b0;
+    @(posedge clk_dp);
+    rst_dp <= 1'b0;
+
+    wait (run);
+    $display("%s: primed and running at clk_dp cycle %0d", name, run_cycle);
+    wait (window_done);
+    repeat (4) @(posedge clk_dp);
+
+    for (int t = 0; t < 3; t++) begin
+      $display("%s: stream %0d: %0d of %0d samples match, status %02h, %0d grids written, %0d released",
+               name, t, stream_passed[t], samples, status_seen[t], grids_written[t], grids_released[t]);
+      if (expect_underrun) begin
+        if (stream_wrong[t] != 0 && !status_seen[t][STATUS_UNDERRUN])
+          report($sformatf("stream %0d strays from the model from sample %0d without an underrun",
+                           t, first_error[t]));
+        else if (stream_wrong[t] != 0)
+          passed++;
+      end else if (status_seen[t] != expect_status[t]) begin
+        report($sformatf("stream %0d status %02h, expected %02h", t, status_seen[t], expect_status[t]));
+      end
+    end
+    if (expect_underrun && stream_wrong[0] + stream_wrong[1] + stream_wrong[2] == 0)
+      report("the slowed ring writer starved no stream");
+    if (protocol_errors != 0) report($sformatf("%0d ring protocol errors", protocol_errors));
+    $display("%s: longest grid wait %0d clk_sys cycles from ring room to grids_written", name,
+             longest_wait);
+    report_margins();
+    report_offset();
+    finish_run();
+  end
+
+  // Priming may miss the first boundary, and the next one is a frame later.
+  initial begin
+    wait (loaded);
+    limit_samples = first_boundary + FRAME + samples + 4096;
+    wait (dp_cycle > 3 * longint'(limit_samples));
+    if (!run) fail_setup(primed ? "never started" : "never primed");
+    fail_setup("time-out before the end of the compared samples");
+  end
+
+endmodule
