@@ -654,3 +654,4 @@ of the LPF and of the constraints check.
 .. include:: spec/host-protocol.rst
 .. include:: spec/ifft.rst
 .. include:: spec/clocking.rst
+.. include:: spec/output.rst

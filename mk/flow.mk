@@ -13,7 +13,7 @@ PRIM_MODELS := tb/models/ecp5_prims.sv
 
 lint:
 	mkdir -p $(BUILD)/lint
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(TOP) \
+	verilator --lint-only -Wall --timescale 1ns/1ps -Wno-MULTITOP --top-module $(TOP) \
 	  -Mdir $(BUILD)/lint $(RTL_FILES) $(PRIM_MODELS)
 
 $(BUILD)/synth/$(TOP).json: $(RTL_FILES) flow/synth.tcl
