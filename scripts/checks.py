@@ -6,4 +6,8 @@ CHECKS = [
     {"name": "constraints", "stage": 1, "timeout": 600, "cmd": "make -s constraints-check"},
     {"name": "ifft-selfcheck", "stage": 1, "timeout": 900, "cmd": "make -s ifft-selfcheck"},
     {"name": "top-selfcheck", "stage": 1, "timeout": 1200, "cmd": "make -s top-selfcheck"},
+    {"name": "tb-ifft", "stage": 1, "timeout": 600, "cmd": "make -s tb-ifft"},
+    {"name": "tb-framer", "stage": 1, "timeout": 900, "cmd": "make -s tb-framer"},
+    {"name": "output-selfcheck", "stage": 1, "timeout": 900, "cmd": "make -s output-selfcheck"},
+    {"name": "eclk-probe", "stage": 1, "timeout": 600, "cmd": "make -s eclk-probe"},
 ]

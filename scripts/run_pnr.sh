@@ -13,8 +13,13 @@ if [ "${ALLOW_FAIL:-0}" = 1 ]; then
   extra+=(--timing-allow-fail)
 fi
 
+# the edge-clock release registers are kept beside their ECLKSYNCB, and the
+# crossings into the edge clocks are measured on the routed design
+CROSSING_REPORT="$out/crossings.json" OUTPUT_GRADE="$speed" \
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" \
   --json "$json" --lpf constraints/dursey.lpf --placer static \
+  --pre-place rtl/output/flow/place_release.py \
+  --post-route rtl/output/flow/crossing_report.py \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/dursey.config" \
   --log "$out/nextpnr.log" "${extra[@]}"

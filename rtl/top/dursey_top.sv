@@ -147,8 +147,12 @@ module dursey_top (
   logic missing_pulse;
   logic [CLUSTERS-1:0] cluster_primed;
 
+  // Playout waits for both LVDS sides too, because a side is ready only
+  // some cycles after the first frame sync that follows a restart.
+  logic [1:0] side_ready;
+
   frame_timing timing (
-    .clk_dp, .rst_dp, .frame_sync_sampled, .primed(&cluster_primed), .settings_valid,
+    .clk_dp, .rst_dp, .frame_sync_sampled, .primed(&cluster_primed && &side_ready), .settings_valid,
     .sample_ce, .subframe_pos, .frame_boundary, .fs_event, .run, .frame_count,
     .playing_frame_gray, .slip_request, .missing_pulse
   );
@@ -270,7 +274,6 @@ module dursey_top (
     end
   end
 
-  logic [1:0] side_ready;
   logic [11:0] side_events;
 
   lvds_side #(.SIDE(0)) left_side (
