@@ -655,3 +655,4 @@ of the LPF and of the constraints check.
 .. include:: spec/ifft.rst
 .. include:: spec/clocking.rst
 .. include:: spec/output.rst
+.. include:: spec/front.rst
