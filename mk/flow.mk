@@ -16,7 +16,7 @@ lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps -Wno-MULTITOP --top-module $(TOP) \
 	  -Mdir $(BUILD)/lint $(RTL_FILES) $(PRIM_MODELS)
 
-$(BUILD)/synth/$(TOP).json: $(RTL_FILES) flow/synth.tcl
+$(BUILD)/synth/$(TOP).json: $(RTL_FILES) flow/synth.tcl flow/io_cells_bb.v
 	mkdir -p $(BUILD)/synth
 	RTL_FILES="$(RTL_FILES)" TOP=$(TOP) OUT=$(BUILD)/synth \
 	  yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl

@@ -10,4 +10,7 @@ CHECKS = [
     {"name": "tb-framer", "stage": 1, "timeout": 900, "cmd": "make -s tb-framer"},
     {"name": "output-selfcheck", "stage": 1, "timeout": 900, "cmd": "make -s output-selfcheck"},
     {"name": "eclk-probe", "stage": 1, "timeout": 600, "cmd": "make -s eclk-probe"},
+    {"name": "lint", "stage": 1, "timeout": 600, "cmd": "make -s lint"},
+    {"name": "synth", "stage": 1, "timeout": 1500, "cmd": "make -s synth"},
+    {"name": "pack", "stage": 2, "timeout": 600, "cmd": "make -s pack"},
 ]
