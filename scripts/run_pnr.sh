@@ -17,8 +17,8 @@ fi
 # crossings into the edge clocks are measured on the routed design
 CROSSING_REPORT="$out/crossings.json" OUTPUT_GRADE="$speed" \
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" \
-  --json "$json" --lpf constraints/dursey.lpf --placer static \
-  --pre-place rtl/output/flow/place_release.py \
+  --json "$json" --lpf constraints/dursey.lpf --placer ${PLACER:-static} \
+  --pre-place flow/pre_place.py \
   --post-route rtl/output/flow/crossing_report.py \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/dursey.config" \

@@ -1,0 +1,3 @@
+# Scripts run before placement of the whole design
+for script in ("flow/floorplan.py", "rtl/output/flow/place_release.py"):
+    exec(open(script).read())
