@@ -656,3 +656,4 @@ of the LPF and of the constraints check.
 .. include:: spec/clocking.rst
 .. include:: spec/output.rst
 .. include:: spec/front.rst
+.. include:: spec/cluster.rst

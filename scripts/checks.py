@@ -13,4 +13,7 @@ CHECKS = [
     {"name": "lint", "stage": 1, "timeout": 600, "cmd": "make -s lint"},
     {"name": "synth", "stage": 1, "timeout": 1500, "cmd": "make -s synth"},
     {"name": "pack", "stage": 2, "timeout": 600, "cmd": "make -s pack"},
+    {"name": "front-selfcheck", "stage": 1, "timeout": 900, "cmd": "make -s front-selfcheck"},
+    {"name": "back-selfcheck", "stage": 1, "timeout": 900, "cmd": "make -s back-selfcheck"},
+    {"name": "tb-cluster", "stage": 1, "timeout": 900, "cmd": "make -s tb-cluster"},
 ]

@@ -30,6 +30,10 @@ package dursey_pkg;
   // The engine owns the value; every other unit takes it from here.
   localparam int IFFT_LATENCY = 2102;
 
+  // Sample periods from the sample_ce that carries a sample's position to the
+  // sample_ce on which the cluster presents it. The playout stage owns it.
+  localparam int PLAYOUT_DELAY = 5;
+
   localparam int RING_WORDS = 1024;
   localparam int DESC_ENTRIES = 4;
   localparam int DESC_WORDS = 20;

@@ -55,11 +55,6 @@ module dursey_top (
 
   import dursey_pkg::*;
 
-  // The clusters present a sample this many sample periods after the
-  // sample_ce that carried its subframe_pos, and the frame marker of the
-  // LVDS sides is delayed to match. It must equal the clusters' playout delay.
-  localparam int PLAYOUT_DELAY = 1;
-
   // clocks
   logic clk_dp;
   logic eclk_source;
@@ -268,6 +263,26 @@ module dursey_top (
 
   wire frame_first = frame_marks[PLAYOUT_DELAY-1];
 
+  // The sides expect the frame-sync event one sample period ahead of the
+  // frame marker, and their mute lifts with the first played sample, so
+  // both follow the clusters' playout delay.
+  localparam int EVENT_DELAY = 3 * (PLAYOUT_DELAY - 1);
+  logic [EVENT_DELAY-1:0] event_marks;
+  logic [PLAYOUT_DELAY-1:0] run_marks;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      event_marks <= '0;
+      run_marks <= '0;
+    end else begin
+      event_marks <= EVENT_DELAY'({event_marks, fs_event});
+      if (sample_ce) run_marks <= PLAYOUT_DELAY'({run_marks, run});
+      if (!run) run_marks <= '0;
+    end
+
+  wire side_fs_event = event_marks[EVENT_DELAY-1];
+  wire side_mute = !run_marks[PLAYOUT_DELAY-1];
+
   for (genvar side = 0; side < 2; side++) begin : g_side_word
     for (genvar t = 0; t < 6; t++) begin : g_stream
       assign side_word[side][24*t +: 24] = {cluster_i[2*side + t/3][t%3], cluster_q[2*side + t/3][t%3]};
@@ -278,7 +293,7 @@ module dursey_top (
 
   lvds_side #(.SIDE(0)) left_side (
     .clk_dp, .rst_dp, .eclk_pll(eclk_source),
-    .sample_ce, .sample_word(side_word[0]), .frame_first, .mute(!run), .fs_event,
+    .sample_ce, .sample_word(side_word[0]), .frame_first, .mute(side_mute), .fs_event(side_fs_event),
     .ready(side_ready[0]), .restart(side_events[0]), .slip(side_events[1]),
     .misaligned(side_events[2]), .underrun(side_events[3]), .realign(side_events[4]),
     .frame_mismatch(side_events[5]),
@@ -287,7 +302,7 @@ module dursey_top (
 
   lvds_side #(.SIDE(1)) right_side (
     .clk_dp, .rst_dp, .eclk_pll(eclk_source),
-    .sample_ce, .sample_word(side_word[1]), .frame_first, .mute(!run), .fs_event,
+    .sample_ce, .sample_word(side_word[1]), .frame_first, .mute(side_mute), .fs_event(side_fs_event),
     .ready(side_ready[1]), .restart(side_events[6]), .slip(side_events[7]),
     .misaligned(side_events[8]), .underrun(side_events[9]), .realign(side_events[10]),
     .frame_mismatch(side_events[11]),

@@ -1,0 +1,227 @@
+Cluster scheduling and playout
+------------------------------
+
+The back of each cluster takes the engine's output into three stream
+buffers and plays each stream from its buffer in real time. The symbol
+scheduler decides which stream's head symbol the engine starts next, and
+the playout stage emits each symbol's prefix and body, rotated, scaled and
+windowed. The cluster module wires these to the grid rings, mapper and IFFT
+engine. This section gives the rules as they are built. ``L`` stands for
+``IFFT_LATENCY`` of ``dursey_pkg``.
+
+Time reference
+~~~~~~~~~~~~~~
+
+Playout starts at the launch, the first ``sample_ce`` at which ``run`` is
+high after the cluster has raised ``primed``. All three streams start
+together. We count sample periods ``k`` from the launch and cycles from the
+launch cycle, so sample period ``k`` begins at cycle ``3k``. In sample
+period ``k`` playout reads the word of sample ``k`` of every stream, all
+three at cycle ``3k``. Once the launch has happened, ``run`` is not looked
+at again. A stop is a reset of ``clk_dp``.
+
+The phase position of a sample is ``k`` modulo 30,720. The frame timing
+launches on the first sample of a frame, where ``subframe_pos`` is zero, so
+the position equals ``subframe_pos``. A launch with ``subframe_pos`` not
+zero would put every phase off, and each enabled stream then reports a
+frame-length event at the launch.
+
+Admission
+~~~~~~~~~
+
+A word read in sample period ``j`` counts as free from cycle
+``3 (j + 1) - L``. At cycle ``t`` a stream's room is 4,096 less the words
+of all symbols admitted for it, plus the words counted as free by cycle
+``t``. Its head symbol of ``N`` points is admissible when the stream is
+enabled, its head is valid and its room is at least ``N``. Playout is
+fixed once launched, so the room at cycle ``t`` is exactly the number of
+words free when a symbol started at ``t`` is first written ``L`` cycles
+later. A later first write only finds more words free.
+
+Each stream has a forecast walker that steps through its admitted
+symbols, prefix and body, sample by sample, as playout will. After the
+launch it processes sample ``j`` at cycle ``3 (j + 1) - L - 1`` and adds one
+to the room for every body sample, so the room is exact. Before the
+launch the walker runs ahead over the first ``LEAD = floor((L + 1) / 3)``
+samples as soon as their symbols are admitted. It holds the words that
+those body samples free in a separate credit, because none of them is
+free until playout runs, and adds the credit to the room at the launch.
+The credit is therefore counted one cycle later than the rule above, which
+only matters for a symbol that could be admitted in the launch cycle
+itself.
+
+When the mapper raises ``ready_next``, the scheduler asserts ``start`` with
+``start_stream`` for the admissible stream with the earliest deadline. The
+deadline of a stream is the number of samples still to be played from its
+admitted symbols, the current one included. Ties go to the lowest stream.
+The scheduler registers admissibility from next-cycle values, so ``start``
+is ``ready_next`` gated by a register and falls on the exact cycle. The
+deadline order comes from the previous cycle's deadlines. It can lag by one
+sample only while one stream idles and another plays, which happens only
+during an underrun. ``start`` is never asserted in two cycles in a row.
+
+Three aligned 2,048-point streams with normal prefixes show the timing.
+At the launch every buffer holds two symbols and the first admission
+waits until a whole body has been read. The admissions fall at
+``6,576 - L``, ``8,624 - L`` and ``10,672 - L`` cycles after the launch,
+for streams 0, 1 and 2. With ``L`` of 2,100 these are the 4,476, 6,524 and
+8,572 cycles of the engine-load section, and with the present ``L`` of
+2,102 they come two cycles earlier. The third symbol is written by cycle
+12,720 and is due at 13,152, whatever ``L`` is. The cycles between the
+mapper's start and its first point, and the two register stages in front of
+the buffer memories, come off the 432-cycle margin.
+
+Priming
+~~~~~~~
+
+Before the launch the scheduler admits symbols by the same rules, with no
+word freed, so each enabled stream fills its buffer until its head no
+longer fits. ``primed`` rises, and stays high until reset, when all of the
+following hold:
+
+* every enabled stream is full, that is its room is below 512 words, or its
+  head is valid and larger than its room,
+* every admitted symbol is completely in its buffer,
+* every enabled stream's walker has covered its first ``LEAD`` samples,
+* every enabled stream has its first symbol set up with its rotation factor.
+
+A disabled stream counts as primed. Sizes divide 4,096, so before the launch
+the room is always a multiple of 512 and a stream stops exactly when the
+next head does not fit. A playlist shorter than the buffer still fills it,
+because the playlist loops. A stream with room left whose next grid has not
+arrived holds ``primed`` low until the grid arrives, so an enabled stream
+without grid supply keeps the device from starting.
+
+At the launch a buffer holds between 2,560 and 4,096 words, because its
+room is then below the head's size and at most 1,536.
+
+Underrun
+~~~~~~~~
+
+A symbol is due when playout reads its first prefix sample, and it must be
+completely written by then, because the prefix is the end of the body.
+The device keeps every stream's timing where it can.
+
+.. list-table:: Underrun cases
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - What the stream plays
+     - Status bit 6
+   * - symbol admitted but not completely written when due
+     - zeros for its whole prefix and body, while its words are freed on
+       schedule. The next symbol starts on time and blends with a zero
+       suffix.
+     - one pulse at the symbol's first sample
+   * - no symbol admitted when the previous one ends
+     - zeros, one sample at a time, until a symbol has been admitted and
+       reaches playout ``LEAD`` samples later. That symbol is usually late
+       and plays as zeros as above, and the stream then carries on shifted
+       by the gap.
+     - one pulse on every idle sample
+
+A gap shifts the stream against frame sync, and the frame-length check
+reports it at the next frame boundary. Only a restart realigns it.
+
+Playout
+~~~~~~~
+
+Each stream walks its own symbols with a sample counter, a read address
+and the current symbol's parameters. A symbol starts at the sample that
+the forecast walker stamped on it, which is the sample after the previous
+symbol's last one unless the stream idled. Its prefix reads body words
+``N - cp_len`` to ``N - 1``, then the body reads words 0 to ``N - 1``. The
+words of consecutive symbols of a stream are consecutive modulo 4,096.
+
+While a symbol waits in its stream's next-symbol registers, a shared
+shift-and-add unit forms its rotation factor from the phase word, the
+sine table and the gain. A symbol reaches those registers ``LEAD`` samples
+before it plays, and the factor takes about 50 cycles.
+
+The three buffers are read together at ``sample_ce``, and their words pass
+one after the other through one datapath, stream 0 first.
+
+.. list-table:: Playout datapath, one stream per cycle
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - 1
+     - stream select of buffer word, factor and sample flags
+   * - 2
+     - the four products ``x fc``, ``y fs``, ``y fc``, ``x fs``
+   * - 3
+     - the two sums. Suffix and window reads are issued
+   * - 4
+     - ``r = sat17(R(sum, 12))``. The first 128 body samples are saved as the suffix
+   * - 5
+     - suffix ``s`` (zero for the first symbol after the launch or after a
+       symbol played as zeros) and window weight ``w(n)`` for the first
+       ``W`` samples, zero otherwise
+   * - 6
+     - ``r - s``, and the base, which is ``s`` in the window and ``r`` outside it
+   * - 7
+     - the two blend products ``w (r - s)``
+   * - 8
+     - ``o = base + R(w (r - s), 16)``
+   * - 9
+     - ``sat12(R(o, 5))``, or zero for a disabled or idle stream or a symbol
+       played as zeros, held per stream
+
+``sample_i`` and ``sample_q`` of all three streams change together on the
+clock edge that ends a ``sample_ce`` cycle. The values present during the
+``sample_ce`` of sample period ``m`` belong to sample ``m - 5``, so a frame
+marker that is delayed by five ``sample_ce`` lines up with them. Before the
+first of them, the outputs are zero.
+
+The datapath uses six multiplier blocks. The suffix store is one block RAM
+that holds 128 words of 34 bits for each stream. The window table holds
+``w(n)`` of length ``W`` at address ``W + n`` in one block RAM. The sine
+table keeps a quarter wave of 1,024 unclamped 18-bit values in one block
+RAM, and the playout clamps the positive side to 131,071 itself. Each
+stream buffer takes eight block RAMs, so the back of a cluster uses 27.
+
+Status events
+~~~~~~~~~~~~~
+
+The cluster reports each event of an enabled stream as a one-cycle pulse
+on the stream's ``status`` bit, and the register block keeps the sticky
+copy that the host sees. Bit 7 is always zero.
+
+.. list-table:: Cluster status pulses
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Pulse
+   * - 0 to 4
+     - the symbol's descriptor fault bits, the cycle after its admission
+   * - 5
+     - at a frame boundary where the stream is not at the first sample of
+       a symbol that follows a frame-closing symbol, and at a launch with
+       ``subframe_pos`` not zero. The launch itself counts as following a
+       frame-closing symbol
+   * - 6
+     - as in the underrun table
+
+Self-check
+~~~~~~~~~~
+
+``make back-selfcheck`` checks that the ROMs in ``rtl/gen`` are what their
+generators write and that they give the model's sine and window tables for
+every entry. It then runs the scheduler, buffers and playout with stand-ins
+for the mapper and engine and compares every output sample with
+``model.playout``. The scenarios are the aligned 2,048-point case with the
+admission cycles above, the mixes 2,048 + 512 + 512, 2,048 + 1,024 + 512
+and all 512 with extended prefix, a disabled stream, frame marks on and
+off the symbol grid, a starved stream, late writes, saturation, a reset
+in mid-traffic, a held head during priming and a launch off the subframe
+start. Each run also checks the exact underrun, frame-length and fault
+events. The same target feeds every check a log that breaks it, and runs
+two scenarios in Icarus to show that no control output is unknown after
+reset. ``make back-planted`` plants bugs in a copy of the RTL one at a
+time and requires each to be caught. ``make back-ooc`` gives the
+out-of-context timing of one whole cluster, recorded in
+``runs/cluster-ooc.md``.

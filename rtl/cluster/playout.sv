@@ -1,0 +1,653 @@
+// Prefix, phase and window playout stage
+//
+// Each stream walks its symbols in real time, one sample per sample_ce: the
+// last cp_len words of the body, then the whole body. The three stream
+// buffers are read together on sample_ce and their words go one after
+// another through a shared rotator and window blender, so the datapath
+// serves every stream once in three cycles. The rotation factor of a symbol
+// is worked out by playout_factor while the symbol waits in its stream's
+// next-symbol registers, about 700 samples before it plays.
+module playout
+  import dursey_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   sample_ce,
+  input  logic                   launch,
+  input  logic                   running,
+  input  logic                   launch_offset,
+  input  logic                   frame_boundary,
+  input  logic [2:0]             stream_enable,
+  input  logic [2:0][31:0]       phase_increment,
+
+  input  logic [2:0]             entry_valid,
+  input  playout_params_t [2:0]  entry_params,
+  input  logic [2:0][14:0]       entry_start,
+  output logic [2:0]             entry_pop,
+
+  input  logic [2:0]             written,
+  output logic                   rd_en,
+  output logic [2:0][11:0]       rd_addr,
+  input  logic [2:0][35:0]       rd_data,
+
+  output logic [2:0]             playing,
+  output logic [2:0]             playout_ready,
+
+  output logic [2:0][11:0]       sample_i,
+  output logic [2:0][11:0]       sample_q,
+
+  output logic [2:0]             frame_error,
+  output logic [2:0]             underrun
+);
+
+  localparam logic [14:0] LAST_POSITION = 15'(SUBFRAME_SAMPLES - 1);
+
+  localparam logic [1:0] PLAY_NONE = 2'd0;
+  localparam logic [1:0] PLAY_PREFIX = 2'd1;
+  localparam logic [1:0] PLAY_BODY = 2'd2;
+
+  // sample tick and lanes
+  logic       tick;
+  logic       ce_d1;
+  logic       ce_d2;
+  logic [1:0] lane;
+
+  assign tick = sample_ce & (running | launch);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ce_d1 <= 1'b0;
+      ce_d2 <= 1'b0;
+    end else begin
+      ce_d1 <= sample_ce;
+      ce_d2 <= ce_d1;
+    end
+
+  assign lane = ce_d1 ? 2'd0 : ce_d2 ? 2'd1 : 2'd2;
+
+  // sample position from launch, modulo one subframe, and the one after it
+  logic [14:0] position;
+  logic [14:0] position_next;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      position <= 15'd0;
+      position_next <= 15'd1;
+    end else if (tick) begin
+      position <= position_next;
+      position_next <= position_next == LAST_POSITION ? 15'd0 : position_next + 15'd1;
+    end
+
+  // rotation factor engine
+  logic [2:0]       factor_request;
+  logic [2:0][14:0] factor_start;
+  logic [2:0][7:0]  factor_cp;
+  logic [2:0][15:0] factor_phase_offset;
+  logic [2:0]       factor_phase_enable;
+  logic [2:0][15:0] factor_gain;
+  logic [2:0]       factor_done;
+  logic [16:0]      factor_cos;
+  logic [16:0]      factor_sin;
+
+  playout_factor u_factor (
+    .clk          (clk),
+    .rst          (rst),
+    .request      (factor_request),
+    .increment    (phase_increment),
+    .symbol_start (factor_start),
+    .cp_len       (factor_cp),
+    .phase_offset (factor_phase_offset),
+    .phase_enable (factor_phase_enable),
+    .gain         (factor_gain),
+    .done         (factor_done),
+    .factor_cos   (factor_cos),
+    .factor_sin   (factor_sin)
+  );
+
+  // per-sample control for the datapath, taken on every tick
+  logic [2:0]        info_zero;
+  logic [2:0]        info_blend;
+  logic [2:0]        info_suffix;
+  logic [2:0]        info_save;
+  logic [2:0][7:0]   info_window;
+  logic [2:0][6:0]   info_index;
+  logic [2:0][16:0]  info_cos;
+  logic [2:0][16:0]  info_sin;
+
+  assign rd_en = sample_ce;
+
+  for (genvar t = 0; t < 3; t++) begin : g_stream
+    // next symbol
+    logic        next_valid;
+    logic        next_ready;
+    logic [1:0]  next_size;
+    logic [7:0]  next_cp;
+    logic [7:0]  next_window;
+    logic        next_frame_end;
+    logic [14:0] next_start;
+    logic [15:0] next_gain;
+    logic        next_phase_enable;
+    logic [15:0] next_phase_offset;
+    logic [16:0] next_cos;
+    logic [16:0] next_sin;
+    logic [11:0] next_points;
+
+    assign entry_pop[t] = entry_valid[t] & ~next_valid;
+    assign next_points = 12'(size_points(next_size));
+
+    assign factor_request[t] = next_valid & ~next_ready;
+    assign factor_start[t] = next_start;
+    assign factor_cp[t] = next_cp;
+    assign factor_phase_offset[t] = next_phase_offset;
+    assign factor_phase_enable[t] = next_phase_enable;
+    assign factor_gain[t] = next_gain;
+
+    // current symbol and walk state
+    logic [1:0]  mode;
+    logic [10:0] offset;
+    logic [7:0]  prefix_last;
+    logic        phase_last;
+    logic [11:0] addr;
+    logic [11:0] body_base;
+    logic [11:0] write_base;
+    logic        first;
+    logic [1:0]  cur_size;
+    logic [7:0]  cur_window;
+    logic        cur_frame_end;
+    logic [16:0] cur_cos;
+    logic [16:0] cur_sin;
+    logic        skip;
+    logic        use_suffix;
+    logic        prev_played;
+    logic        prev_frame_end;
+    logic [5:0]  pending;
+    logic        symbol_ready;
+    logic        at_end;
+    logic        begin_symbol;
+
+    assign symbol_ready = ~pending[5] & |pending[4:0];
+
+    // last sample of the prefix or of the body
+    logic body_last;
+
+    assign body_last = cur_size == SIZE_512 ? &offset[8:0]
+                     : cur_size == SIZE_1024 ? &offset[9:0] : &offset[10:0];
+    assign phase_last = mode == PLAY_PREFIX ? offset[7:0] == prefix_last : body_last;
+
+    assign at_end = mode == PLAY_NONE || (mode == PLAY_BODY && phase_last);
+
+    // A symbol starts on the tick that ends the previous one, or while idle,
+    // when its walker stamp says so. Before launch this sets up the first
+    // symbol of every stream at position 0. The stamp compares are
+    // registered a cycle early, as position moves only on ticks. The idle
+    // start waits for the cycle before sample_ce so that its compare has
+    // seen the position of the last tick.
+    logic match_tick;
+    logic match_idle;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        match_tick <= 1'b0;
+        match_idle <= 1'b0;
+      end else begin
+        match_tick <= next_valid && next_start == position_next;
+        match_idle <= next_valid && next_ready && next_start == position;
+      end
+
+    assign begin_symbol = next_valid && (tick ? at_end && match_tick
+                                              : ce_d2 && mode == PLAY_NONE && match_idle);
+
+    assign playing[t] = mode != PLAY_NONE;
+    assign playout_ready[t] = ~stream_enable[t] | playing[t];
+    assign rd_addr[t] = addr;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        next_valid <= 1'b0;
+        next_ready <= 1'b0;
+      end else begin
+        if (entry_pop[t]) begin
+          next_valid <= 1'b1;
+          next_ready <= 1'b0;
+        end else if (begin_symbol) begin
+          next_valid <= 1'b0;
+        end
+        if (factor_done[t])
+          next_ready <= 1'b1;
+      end
+
+    always_ff @(posedge clk) begin
+      if (entry_pop[t]) begin
+        next_size <= entry_params[t].size;
+        next_cp <= entry_params[t].cp_len;
+        next_window <= entry_params[t].window_len;
+        next_frame_end <= entry_params[t].frame_end;
+        next_start <= entry_start[t];
+        next_gain <= entry_params[t].output_gain;
+        next_phase_enable <= entry_params[t].phase_enable;
+        next_phase_offset <= entry_params[t].phase_offset;
+      end
+      if (factor_done[t]) begin
+        next_cos <= factor_cos;
+        next_sin <= factor_sin;
+      end
+    end
+
+    // walk
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        mode <= PLAY_NONE;
+        offset <= 11'd0;
+        prefix_last <= 8'd0;
+        addr <= 12'd0;
+        body_base <= 12'd0;
+        write_base <= 12'd0;
+        first <= 1'b0;
+      end else if (begin_symbol) begin
+        mode <= PLAY_PREFIX;
+        offset <= 11'd0;
+        prefix_last <= next_cp - 8'd1;
+        addr <= write_base + next_points - 12'(next_cp);
+        body_base <= write_base;
+        write_base <= write_base + next_points;
+        first <= 1'b1;
+      end else if (tick) begin
+        first <= 1'b0;
+        case (mode)
+          PLAY_PREFIX:
+            if (phase_last) begin
+              mode <= PLAY_BODY;
+              offset <= 11'd0;
+              addr <= body_base;
+            end else begin
+              offset <= offset + 11'd1;
+              addr <= addr + 12'd1;
+            end
+          PLAY_BODY:
+            if (phase_last) begin
+              mode <= PLAY_NONE;
+            end else begin
+              offset <= offset + 11'd1;
+              addr <= addr + 12'd1;
+            end
+          default: ;
+        endcase
+      end
+
+    always_ff @(posedge clk)
+      if (begin_symbol) begin
+        cur_size <= next_size;
+        cur_window <= next_window;
+        cur_frame_end <= next_frame_end;
+        cur_cos <= next_cos;
+        cur_sin <= next_sin;
+      end
+
+    // written symbols, and one-cycle underrun and frame-length events
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        pending <= 6'd0;
+        skip <= 1'b0;
+        use_suffix <= 1'b0;
+        prev_played <= 1'b0;
+        prev_frame_end <= 1'b1;
+        underrun[t] <= 1'b0;
+        frame_error[t] <= 1'b0;
+      end else begin
+        pending <= pending + 6'(written[t]) - 6'(tick & first);
+        underrun[t] <= 1'b0;
+        frame_error[t] <= 1'b0;
+        if (tick) begin
+          if (first) begin
+            skip <= ~symbol_ready;
+            use_suffix <= prev_played;
+            prev_played <= symbol_ready;
+            if (stream_enable[t] && !symbol_ready)
+              underrun[t] <= 1'b1;
+          end
+          if (mode == PLAY_NONE) begin
+            prev_played <= 1'b0;
+            prev_frame_end <= 1'b0;
+            if (stream_enable[t])
+              underrun[t] <= 1'b1;
+          end
+          if (mode == PLAY_BODY && phase_last)
+            prev_frame_end <= cur_frame_end;
+          if (frame_boundary && stream_enable[t] && !(first && prev_frame_end))
+            frame_error[t] <= 1'b1;
+          // Phases count from launch, so a launch off a subframe start
+          // puts every symbol of the stream on the wrong phase.
+          if (launch && launch_offset && stream_enable[t])
+            frame_error[t] <= 1'b1;
+        end
+      end
+
+    // control for the datapath
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        info_zero[t] <= 1'b1;
+        info_blend[t] <= 1'b0;
+        info_suffix[t] <= 1'b0;
+        info_save[t] <= 1'b0;
+      end else if (tick) begin
+        info_zero[t] <= ~stream_enable[t] | mode == PLAY_NONE | (first ? ~symbol_ready : skip);
+        info_blend[t] <= mode == PLAY_PREFIX && offset < 11'(cur_window);
+        info_suffix[t] <= first ? prev_played : use_suffix;
+        info_save[t] <= mode == PLAY_BODY && offset < 11'(SUFFIX_SAMPLES);
+      end
+
+    always_ff @(posedge clk)
+      if (tick) begin
+        info_window[t] <= cur_window | offset[7:0];
+        info_index[t] <= offset[6:0];
+        info_cos[t] <= cur_cos;
+        info_sin[t] <= cur_sin;
+      end
+  end
+
+  // stage 1, lane select
+  logic               s1_zero;
+  logic               s1_blend;
+  logic               s1_suffix;
+  logic               s1_save;
+  logic [1:0]         s1_lane;
+  logic [7:0]         s1_window;
+  logic [6:0]         s1_index;
+  logic signed [17:0] s1_x;
+  logic signed [17:0] s1_y;
+  logic signed [16:0] s1_cos;
+  logic signed [16:0] s1_sin;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      s1_zero <= 1'b1;
+      s1_blend <= 1'b0;
+      s1_suffix <= 1'b0;
+      s1_save <= 1'b0;
+      s1_lane <= 2'd0;
+    end else begin
+      s1_zero <= info_zero[lane];
+      s1_blend <= info_blend[lane];
+      s1_suffix <= info_suffix[lane];
+      s1_save <= info_save[lane] & ~info_zero[lane];
+      s1_lane <= lane;
+    end
+
+  logic [35:0] lane_word;
+
+  assign lane_word = rd_data[lane];
+
+  always_ff @(posedge clk) begin
+    s1_window <= info_window[lane];
+    s1_index <= info_index[lane];
+    s1_x <= lane_word[35:18];
+    s1_y <= lane_word[17:0];
+    s1_cos <= info_cos[lane];
+    s1_sin <= info_sin[lane];
+  end
+
+  // stage 2, rotation products
+  logic               s2_zero;
+  logic               s2_blend;
+  logic               s2_suffix;
+  logic               s2_save;
+  logic [1:0]         s2_lane;
+  logic [7:0]         s2_window;
+  logic [6:0]         s2_index;
+  logic signed [34:0] s2_x_cos;
+  logic signed [34:0] s2_y_sin;
+  logic signed [34:0] s2_y_cos;
+  logic signed [34:0] s2_x_sin;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      s2_zero <= 1'b1;
+      s2_blend <= 1'b0;
+      s2_suffix <= 1'b0;
+      s2_save <= 1'b0;
+      s2_lane <= 2'd0;
+    end else begin
+      s2_zero <= s1_zero;
+      s2_blend <= s1_blend;
+      s2_suffix <= s1_suffix;
+      s2_save <= s1_save;
+      s2_lane <= s1_lane;
+    end
+
+  always_ff @(posedge clk) begin
+    s2_window <= s1_window;
+    s2_index <= s1_index;
+    s2_x_cos <= s1_x * s1_cos;
+    s2_y_sin <= s1_y * s1_sin;
+    s2_y_cos <= s1_y * s1_cos;
+    s2_x_sin <= s1_x * s1_sin;
+  end
+
+  // stage 3, rotation sums
+  logic               s3_zero;
+  logic               s3_blend;
+  logic               s3_suffix;
+  logic               s3_save;
+  logic [1:0]         s3_lane;
+  logic [7:0]         s3_window;
+  logic [6:0]         s3_index;
+  logic signed [35:0] s3_sum_i;
+  logic signed [35:0] s3_sum_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      s3_zero <= 1'b1;
+      s3_blend <= 1'b0;
+      s3_suffix <= 1'b0;
+      s3_save <= 1'b0;
+      s3_lane <= 2'd0;
+    end else begin
+      s3_zero <= s2_zero;
+      s3_blend <= s2_blend;
+      s3_suffix <= s2_suffix;
+      s3_save <= s2_save;
+      s3_lane <= s2_lane;
+    end
+
+  always_ff @(posedge clk) begin
+    s3_window <= s2_window;
+    s3_index <= s2_index;
+    s3_sum_i <= 36'(s2_x_cos) + 36'(s2_y_sin);
+    s3_sum_q <= 36'(s2_y_cos) - 36'(s2_x_sin);
+  end
+
+  // suffix store and window table, read from stage 3
+  // Reads and writes of one stream's suffix are a symbol apart, so a
+  // same-cycle collision cannot happen.
+  (* no_rw_check *)
+  logic [33:0] suffix_memory [0:511];
+  logic [33:0] suffix_data;
+  logic [15:0] window_data;
+
+  always_ff @(posedge clk)
+    suffix_data <= suffix_memory[{s3_lane, s3_index}];
+
+  window_table u_window (
+    .clk  (clk),
+    .addr (s3_window),
+    .data (window_data)
+  );
+
+  // stage 4, rounded and saturated rotation
+  logic               s4_zero;
+  logic               s4_blend;
+  logic               s4_suffix;
+  logic               s4_save;
+  logic [1:0]         s4_lane;
+  logic [6:0]         s4_index;
+  logic signed [16:0] s4_r_i;
+  logic signed [16:0] s4_r_q;
+
+  function automatic logic signed [16:0] round_rotation(input logic signed [35:0] value);
+    logic signed [24:0] rounded;
+    rounded = 25'(value >>> 12) + 25'(value[11]);
+    if (rounded > 25'sd65535)
+      return 17'sd65535;
+    if (rounded < -25'sd65536)
+      return -17'sd65536;
+    return 17'(rounded);
+  endfunction
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      s4_zero <= 1'b1;
+      s4_blend <= 1'b0;
+      s4_suffix <= 1'b0;
+      s4_save <= 1'b0;
+      s4_lane <= 2'd0;
+    end else begin
+      s4_zero <= s3_zero;
+      s4_blend <= s3_blend;
+      s4_suffix <= s3_suffix;
+      s4_save <= s3_save;
+      s4_lane <= s3_lane;
+    end
+
+  always_ff @(posedge clk) begin
+    s4_index <= s3_index;
+    s4_r_i <= round_rotation(s3_sum_i);
+    s4_r_q <= round_rotation(s3_sum_q);
+  end
+
+  always_ff @(posedge clk)
+    if (s4_save)
+      suffix_memory[{s4_lane, s4_index}] <= {s4_r_i, s4_r_q};
+
+  // stage 5, suffix and weight
+  logic               s5_zero;
+  logic [1:0]         s5_lane;
+  logic signed [16:0] s5_r_i;
+  logic signed [16:0] s5_r_q;
+  logic signed [16:0] s5_s_i;
+  logic signed [16:0] s5_s_q;
+  logic        [15:0] s5_weight;
+  logic               s5_blend;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      s5_zero <= 1'b1;
+      s5_lane <= 2'd0;
+    end else begin
+      s5_zero <= s4_zero;
+      s5_lane <= s4_lane;
+    end
+
+  always_ff @(posedge clk) begin
+    s5_r_i <= s4_r_i;
+    s5_r_q <= s4_r_q;
+    s5_s_i <= s4_suffix ? suffix_data[33:17] : 17'sd0;
+    s5_s_q <= s4_suffix ? suffix_data[16:0] : 17'sd0;
+    s5_weight <= s4_blend ? window_data : 16'd0;
+    s5_blend <= s4_blend;
+  end
+
+  // stage 6, difference
+  logic               s6_zero;
+  logic [1:0]         s6_lane;
+  logic signed [16:0] s6_base_i;
+  logic signed [16:0] s6_base_q;
+  logic signed [17:0] s6_diff_i;
+  logic signed [17:0] s6_diff_q;
+  logic signed [16:0] s6_weight;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      s6_zero <= 1'b1;
+      s6_lane <= 2'd0;
+    end else begin
+      s6_zero <= s5_zero;
+      s6_lane <= s5_lane;
+    end
+
+  always_ff @(posedge clk) begin
+    s6_base_i <= s5_blend ? s5_s_i : s5_r_i;
+    s6_base_q <= s5_blend ? s5_s_q : s5_r_q;
+    s6_diff_i <= 18'(s5_r_i) - 18'(s5_s_i);
+    s6_diff_q <= 18'(s5_r_q) - 18'(s5_s_q);
+    s6_weight <= signed'({1'b0, s5_weight});
+  end
+
+  // stage 7, blend products
+  logic               s7_zero;
+  logic [1:0]         s7_lane;
+  logic signed [16:0] s7_base_i;
+  logic signed [16:0] s7_base_q;
+  logic signed [34:0] s7_product_i;
+  logic signed [34:0] s7_product_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      s7_zero <= 1'b1;
+      s7_lane <= 2'd0;
+    end else begin
+      s7_zero <= s6_zero;
+      s7_lane <= s6_lane;
+    end
+
+  always_ff @(posedge clk) begin
+    s7_base_i <= s6_base_i;
+    s7_base_q <= s6_base_q;
+    s7_product_i <= s6_diff_i * s6_weight;
+    s7_product_q <= s6_diff_q * s6_weight;
+  end
+
+  // stage 8, blended sample
+  logic               s8_zero;
+  logic [1:0]         s8_lane;
+  logic signed [18:0] s8_o_i;
+  logic signed [18:0] s8_o_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      s8_zero <= 1'b1;
+      s8_lane <= 2'd0;
+    end else begin
+      s8_zero <= s7_zero;
+      s8_lane <= s7_lane;
+    end
+
+  always_ff @(posedge clk) begin
+    s8_o_i <= 19'(s7_base_i) + 19'(s7_product_i >>> 16) + 19'(s7_product_i[15]);
+    s8_o_q <= 19'(s7_base_q) + 19'(s7_product_q >>> 16) + 19'(s7_product_q[15]);
+  end
+
+  // stage 9, output rounding per stream
+  function automatic logic [11:0] round_output(input logic signed [18:0] value);
+    logic signed [14:0] rounded;
+    rounded = 15'(value >>> 5) + 15'(value[4]);
+    if (rounded > 15'sd2047)
+      return 12'h7ff;
+    if (rounded < -15'sd2048)
+      return 12'h800;
+    return rounded[11:0];
+  endfunction
+
+  logic [2:0][11:0] result_i;
+  logic [2:0][11:0] result_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      result_i <= '0;
+      result_q <= '0;
+    end else begin
+      result_i[s8_lane] <= s8_zero ? 12'd0 : round_output(s8_o_i);
+      result_q[s8_lane] <= s8_zero ? 12'd0 : round_output(s8_o_q);
+    end
+
+  // outputs, all three streams of one sample period together
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sample_i <= '0;
+      sample_q <= '0;
+    end else if (sample_ce) begin
+      sample_i <= result_i;
+      sample_q <= result_q;
+    end
+
+endmodule

@@ -1,0 +1,320 @@
+// Symbol scheduler
+//
+// A head symbol is admitted only if its stream buffer will have room for it
+// when the engine writes it, IFFT_LATENCY cycles after its start. We keep that
+// room exact with a forecast walker per stream, which steps through the
+// admitted symbols' prefix and body the same way playout will, but
+// IFFT_LATENCY cycles earlier, and credits one word for every body sample.
+// Among the admissible streams the one with the fewest samples left to play
+// is started, ties going to the lowest stream.
+module symbol_scheduler
+  import dursey_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic [2:0]             stream_enable,
+  input  logic                   sample_ce,
+  input  logic                   run,
+
+  input  logic [2:0]             head_valid,
+  input  playout_params_t [2:0]  head_params,
+  input  logic                   ready_next,
+  output logic                   start,
+  output logic [1:0]             start_stream,
+
+  input  logic [2:0]             written,
+
+  output logic                   launch,
+  output logic                   running,
+  output logic                   primed,
+  input  logic [2:0]             playing,
+  input  logic [2:0]             playout_ready,
+
+  output logic [2:0]             entry_valid,
+  output playout_params_t [2:0]  entry_params,
+  output logic [2:0][14:0]       entry_start,
+  input  logic [2:0]             entry_pop,
+
+  output logic [2:0][4:0]        faults
+);
+
+  // Samples whose words are credited at launch, and the clock phase of the
+  // forecast step after launch. A word read in sample period j counts as
+  // free from cycle 3 (j + 1) - IFFT_LATENCY, counted from launch.
+  localparam int LEAD = (IFFT_LATENCY + 1) / 3;
+  localparam int STEP_PHASE = (3 - (IFFT_LATENCY + 1) % 3) % 3;
+  localparam logic [9:0] LEAD_COUNT = 10'(LEAD);
+  localparam logic [14:0] LAST_POSITION = 15'(SUBFRAME_SAMPLES - 1);
+  localparam int ENTRY_BITS = 2 + 8 + 8 + 16 + 1 + 16 + 1;
+
+  localparam logic [1:0] WALK_NONE = 2'd0;
+  localparam logic [1:0] WALK_PREFIX = 2'd1;
+  localparam logic [1:0] WALK_BODY = 2'd2;
+
+  // sample phase
+  logic ce_d1;
+  logic ce_d2;
+  logic step_tick;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ce_d1 <= 1'b0;
+      ce_d2 <= 1'b0;
+    end else begin
+      ce_d1 <= sample_ce;
+      ce_d2 <= ce_d1;
+    end
+
+  assign step_tick = STEP_PHASE == 0 ? sample_ce : STEP_PHASE == 1 ? ce_d1 : ce_d2;
+
+  // launch, and the forecast position shared by the walkers after it
+  logic [14:0] forecast_position;
+  logic        forecast_step;
+
+  assign launch = sample_ce & run & primed & ~running;
+  assign forecast_step = running & step_tick;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      running <= 1'b0;
+      forecast_position <= 15'(LEAD);
+    end else begin
+      if (launch)
+        running <= 1'b1;
+      if (forecast_step)
+        forecast_position <= forecast_position == LAST_POSITION ? 15'd0
+                           : forecast_position + 15'd1;
+    end
+
+  // choice
+  // Admissibility is registered from next-cycle room, so start depends on
+  // ready_next alone and still falls on the exact cycle. The deadline order
+  // is registered from this cycle's deadlines. It can lag by one sample only
+  // while one stream idles and another plays, that is during an underrun.
+  // A stream's own flags are one cycle stale after its start, which the
+  // one-cycle hold covers.
+  logic [2:0]       fits_next;
+  logic [2:0]       fits;
+  logic [2:0]       choose;
+  logic [2:0]       admit;
+  logic [2:0][12:0] backlog;
+  logic             before_01;
+  logic             before_02;
+  logic             before_12;
+  logic             start_hold;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fits <= 3'b000;
+      before_01 <= 1'b0;
+      before_02 <= 1'b0;
+      before_12 <= 1'b0;
+      start_hold <= 1'b0;
+    end else begin
+      fits <= fits_next;
+      before_01 <= backlog[0] <= backlog[1];
+      before_02 <= backlog[0] <= backlog[2];
+      before_12 <= backlog[1] <= backlog[2];
+      start_hold <= start;
+    end
+
+  assign choose[0] = fits[0] & (~fits[1] | before_01) & (~fits[2] | before_02);
+  assign choose[1] = fits[1] & ~choose[0] & (~fits[2] | before_12);
+  assign choose[2] = fits[2] & ~choose[0] & ~choose[1];
+
+  assign start = ready_next & |fits & ~start_hold;
+  assign start_stream = choose[1] ? 2'd1 : choose[2] ? 2'd2 : 2'd0;
+  assign admit = start ? choose : 3'b000;
+
+  // symbols admitted and not yet in their buffers
+  logic [4:0] in_flight;
+  logic [1:0] written_count;
+
+  assign written_count = 2'(written[0]) + 2'(written[1]) + 2'(written[2]);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      in_flight <= 5'd0;
+    else
+      in_flight <= in_flight + 5'(start) - 5'(written_count);
+
+  // per stream
+  logic [2:0] stream_full;
+  logic [2:0] walk_settled;
+
+  for (genvar t = 0; t < 3; t++) begin : g_stream
+    logic [11:0] head_points;
+    logic [12:0] room;
+    logic [12:0] room_next;
+    logic        room_fits;
+    logic        room_fits_next;
+    logic [9:0]  credit;
+    logic [4:0]  write_pointer;
+    logic [4:0]  walk_pointer;
+    logic [4:0]  read_pointer;
+    logic        queue_full;
+
+    // admission
+    assign head_points = 12'(size_points(head_params[t].size));
+
+    // sizes are multiples of 512 words, so only room's count of 512-word blocks matters
+    function automatic logic fits_size(input logic [3:0] blocks, input logic [1:0] size);
+      case (size)
+        SIZE_512: return |blocks;
+        SIZE_1024: return |blocks[3:1];
+        default: return |blocks[3:2];
+      endcase
+    endfunction
+
+    assign room_fits = fits_size(room[12:9], head_params[t].size);
+    assign room_fits_next = fits_size(room_next[12:9], head_params[t].size);
+    assign queue_full = write_pointer[3:0] == read_pointer[3:0]
+                        && write_pointer[4] != read_pointer[4];
+    assign fits_next[t] = stream_enable[t] & head_valid[t] & room_fits_next & ~queue_full;
+    assign stream_full[t] = ~stream_enable[t] | ~|room[12:9] | (head_valid[t] & ~room_fits);
+
+    // playout queue, without the fault bits, which are reported on admission
+    logic [ENTRY_BITS-1:0] entry_memory [0:15];
+    logic [ENTRY_BITS-1:0] entry_word;
+    logic [9:0]            shape_memory [0:15];
+    logic [14:0]           start_memory [0:15];
+
+    always_ff @(posedge clk)
+      if (admit[t]) begin
+        entry_memory[write_pointer[3:0]] <= {head_params[t].size, head_params[t].cp_len,
+                                             head_params[t].window_len,
+                                             head_params[t].output_gain,
+                                             head_params[t].phase_enable,
+                                             head_params[t].phase_offset,
+                                             head_params[t].frame_end};
+        shape_memory[write_pointer[3:0]] <= {head_params[t].size, head_params[t].cp_len};
+      end
+
+    assign entry_word = entry_memory[read_pointer[3:0]];
+    assign entry_valid[t] = read_pointer != walk_pointer;
+    assign entry_start[t] = start_memory[read_pointer[3:0]];
+
+    always_comb begin
+      entry_params[t] = '0;
+      {entry_params[t].size, entry_params[t].cp_len, entry_params[t].window_len,
+       entry_params[t].output_gain, entry_params[t].phase_enable,
+       entry_params[t].phase_offset, entry_params[t].frame_end} = entry_word;
+    end
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        write_pointer <= 5'd0;
+        read_pointer <= 5'd0;
+      end else begin
+        if (admit[t])
+          write_pointer <= write_pointer + 5'd1;
+        if (entry_pop[t] && entry_valid[t])
+          read_pointer <= read_pointer + 5'd1;
+      end
+
+    // forecast walker
+    // Before launch it runs ahead over the first LEAD samples as soon as
+    // their symbols are admitted, holding the words it frees in credit.
+    // After launch it steps once per sample, IFFT_LATENCY cycles ahead of
+    // playout.
+    logic [1:0]  walk_mode;
+    logic [10:0] walk_left;
+    logic [1:0]  walk_size;
+    logic [9:0]  prewalk;
+    logic [9:0]  walk_shape;
+    logic        walk_waiting;
+    logic        walk_step;
+    logic        walk_credit;
+
+    assign walk_shape = shape_memory[walk_pointer[3:0]];
+    assign walk_waiting = walk_pointer != write_pointer;
+    assign walk_step = running ? step_tick
+                     : stream_enable[t] && prewalk != LEAD_COUNT
+                       && (walk_mode != WALK_NONE || walk_waiting);
+    assign walk_credit = walk_step && walk_mode == WALK_BODY;
+    assign walk_settled[t] = ~stream_enable[t] | prewalk == LEAD_COUNT;
+
+    always_ff @(posedge clk)
+      if (walk_step && walk_mode == WALK_NONE && walk_waiting)
+        start_memory[walk_pointer[3:0]] <= running ? forecast_position : 15'(prewalk);
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        walk_mode <= WALK_NONE;
+        walk_left <= 11'd0;
+        walk_size <= SIZE_512;
+        walk_pointer <= 5'd0;
+        prewalk <= 10'd0;
+      end else if (walk_step) begin
+        if (!running)
+          prewalk <= prewalk + 10'd1;
+        case (walk_mode)
+          WALK_NONE:
+            if (walk_waiting) begin
+              walk_mode <= WALK_PREFIX;
+              walk_left <= 11'(walk_shape[7:0]) - 11'd1;
+              walk_size <= walk_shape[9:8];
+              walk_pointer <= walk_pointer + 5'd1;
+            end
+          WALK_PREFIX:
+            if (walk_left == 11'd1) begin
+              walk_mode <= WALK_BODY;
+              walk_left <= 11'(size_points(walk_size));
+            end else begin
+              walk_left <= walk_left - 11'd1;
+            end
+          default:
+            if (walk_left == 11'd1)
+              walk_mode <= WALK_NONE;
+            else
+              walk_left <= walk_left - 11'd1;
+        endcase
+      end
+
+    // room at the first write, and the deadline
+    // The launch credit and the running credit never fall in one cycle, and
+    // N has no bits below 9, so N + cp_len is a plain OR and taking N off
+    // room touches its top four bits only.
+    logic        played;
+    logic [12:0] room_step;
+    logic [3:0]  head_blocks;
+    logic [12:0] head_length;
+
+    assign played = sample_ce & (running | launch) & playing[t];
+    assign room_step = launch ? 13'(credit) : 13'(walk_credit & running);
+    assign room_next = room + room_step;
+
+    assign head_blocks = 4'(head_points[11:9]);
+    assign head_length = 13'(head_points) | 13'(head_params[t].cp_len);
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        room <= 13'(BUFFER_WORDS);
+        credit <= 10'd0;
+        backlog[t] <= 13'd0;
+      end else begin
+        room <= {room_next[12:9] - (admit[t] ? head_blocks : 4'd0), room_next[8:0]};
+        backlog[t] <= backlog[t] - 13'(played) + (admit[t] ? head_length : 13'd0);
+        if (launch)
+          credit <= 10'd0;
+        else if (walk_credit)
+          credit <= credit + 10'd1;
+      end
+
+    // descriptor faults, one pulse on admission
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        faults[t] <= 5'd0;
+      else
+        faults[t] <= admit[t] ? head_params[t].faults : 5'd0;
+  end
+
+  // priming
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      primed <= 1'b0;
+    else if (&stream_full && &walk_settled && &playout_ready && in_flight == 5'd0)
+      primed <= 1'b1;
+
+endmodule
