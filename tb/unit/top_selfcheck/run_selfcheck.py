@@ -159,7 +159,8 @@ def synthesize(files, work, label, result):
         result.check(f"Yosys synthesis of dursey_top {label}", False, "yosys-config did not run")
         return
     cells = Path(datdir.strip()) / "ecp5" / "cells_bb.v"
-    script = (f"read_slang {cells} " + " ".join(str(path) for path in files)
+    io_cells = Path(__file__).resolve().parents[3] / "flow" / "io_cells_bb.v"
+    script = (f"read_slang {cells} {io_cells} " + " ".join(str(path) for path in files)
               + f" --top dursey_top; synth_ecp5 -top dursey_top -json {work / 'dursey_top.json'}; stat")
     log_path = work / f"yosys_{label.replace(' ', '_')}.log"
     code, output = run(["yosys", "-q", "-l", str(log_path), "-p", script], timeout=3600)
