@@ -27,11 +27,21 @@ CONSTRAINT_OPERATORS = [
 ]
 
 
+def nonblocking_arrow(text):
+    depth = 0
+    for index, char in enumerate(text):
+        depth += (char == "(") - (char == ")")
+        if depth == 0 and text.startswith("<=", index):
+            return index
+    return None
+
+
 def mutate(text, operator):
     for name, pattern, table in RTL_OPERATORS + CONSTRAINT_OPERATORS:
         if name != operator:
             continue
-        match = re.search(pattern, text)
+        skip = nonblocking_arrow(text) if name == "relational-flip" else None
+        match = next((m for m in re.finditer(pattern, text) if m.start(1) != skip), None)
         if not match:
             return None
         token = match.group(1)
@@ -73,28 +83,32 @@ def draw(args):
     existing = rows() if TABLE.exists() else []
     generator = random.Random(args.seed)
     candidates = []
+    tracked = subprocess.run(["git", "ls-files", "rtl"], cwd=ROOT, capture_output=True,
+                             text=True, check=True).stdout.split()
     for pattern, operators in (("rtl/*/*.sv", RTL_OPERATORS),):
-        for path in sorted(ROOT.glob(pattern)):
-            if path.parts[-2] == "gen":
+        for path in sorted(ROOT / name for name in tracked if Path(name).match(pattern)):
+            if path.parts[-2] in ("gen", "pkg"):
                 continue
+            seen = {}
             for text in path.read_text().splitlines():
+                stripped = text.strip()
+                occurrence = seen.get(stripped, 0)
+                seen[stripped] = occurrence + 1
                 if code_line(text):
-                    usable = [op[0] for op in operators if mutate(text.strip(), op[0]) not in (None, text.strip())]
+                    usable = [op[0] for op in operators if mutate(stripped, op[0]) not in (None, stripped)]
                     if usable:
-                        candidates.append((path, text.strip(), usable))
+                        candidates.append((path, stripped, usable, occurrence))
     constraint_lines = []
     for path in [ROOT / "constraints" / "dursey.lpf"]:
         for text in path.read_text().splitlines():
             usable = [op[0] for op in CONSTRAINT_OPERATORS if mutate(text.strip(), op[0]) not in (None, text.strip())]
             if usable and code_line(text):
-                constraint_lines.append((path, text.strip(), usable))
+                constraint_lines.append((path, text.strip(), usable, 0))
     picks = generator.sample(candidates, args.count - 1) + [generator.choice(constraint_lines)]
     next_id = len(existing) + 1
     new_rows = []
-    for path, text, usable in picks:
+    for path, text, usable, occurrence in picks:
         relative = str(path.relative_to(ROOT))
-        body = (ROOT / relative).read_text().splitlines()
-        occurrence = [line.strip() for line in body].index(text)
         new_rows.append({"id": f"F{next_id}", "file": relative, "line": text,
                          "occurrence": str(occurrence), "operator": generator.choice(usable)})
         next_id += 1
