@@ -16,4 +16,13 @@ CHECKS = [
     {"name": "front-selfcheck", "stage": 1, "timeout": 900, "cmd": "make -s front-selfcheck"},
     {"name": "back-selfcheck", "stage": 1, "timeout": 900, "cmd": "make -s back-selfcheck"},
     {"name": "tb-cluster", "stage": 1, "timeout": 900, "cmd": "make -s tb-cluster"},
+    {"name": "tb-top-xcheck", "stage": 2, "timeout": 300, "cmd": "make -s tb-top-xcheck"},
+    {"name": "tb-top-mix", "stage": 2, "timeout": 400, "cmd": "make -s tb-top-mix"},
+    {"name": "tb-top-numerology", "stage": 2, "timeout": 400, "cmd": "make -s tb-top-numerology"},
+    {"name": "tb-top-dmrs", "stage": 2, "timeout": 400, "cmd": "make -s tb-top-dmrs"},
+    {"name": "tb-top-oneblock", "stage": 2, "timeout": 400, "cmd": "make -s tb-top-oneblock"},
+    {"name": "tb-top-swap", "stage": 2, "timeout": 600, "cmd": "make -s tb-top-swap"},
+    {"name": "tb-top-framesync", "stage": 2, "timeout": 600, "cmd": "make -s tb-top-framesync"},
+    {"name": "tb-top-resets", "stage": 2, "timeout": 600, "cmd": "make -s tb-top-resets"},
+    {"name": "tb-top-latency", "stage": 2, "timeout": 800, "cmd": "make -s tb-top-latency"},
 ]

@@ -1,0 +1,338 @@
+Top-level testbench
+===================
+
+The top-level testbench runs ``dursey_top`` in Verilator on a model of its
+board and checks it only where a user can look: at the LVDS pins, the
+status pins and the registers. Every sample of every stream that leaves
+the pins is compared with the bit-exact model, from the first frame after
+each playout start, both as the 18-bit group of each pair and as the 12-bit
+I and Q of each stream. The bench is written from ``doc/specification.rst``
+and ``doc/interface.rst`` and does not look inside the design.
+
+The Ethernet host port is not built yet. The bench compiles
+``tb/models/host_port_bfm.sv`` in place of ``rtl/top/host_port.sv``. The
+model has the same module name and ports, leaves the PHY pins as the stub
+does, and plays a script of register accesses and SDRAM accesses on the
+port's register bus and SDRAM host ports. The content that the host would
+upload over Ethernet is preloaded into the SDRAM models instead. The
+Ethernet receive path, the host protocol and the register commands as
+datagrams are therefore not covered here.
+
+
+Bench
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - File
+     - What it does
+   * - Board clocks
+     - ``tb/models/clock_sources.sv``
+     - 30.72 MHz DAC reference and 25 MHz oscillator, each with an offset and a drift in ppm that turns round at 100 ppm, a reference that can stop, return or run off frequency, and the PHY's 125 MHz receive clock
+   * - Tester
+     - ``tb/models/frame_sync_gen.sv``
+     - frame-sync pulse every 307,200 reference periods, which can start at any reference edge, skip a pulse or move one early or late
+   * - Host port
+     - ``tb/models/host_port_bfm.sv``
+     - register accesses with the four-phase handshake, SDRAM writes and reads, background uploads and register traffic, driven by a script
+   * - SDRAMs
+     - ``tb/models/sdram_model.sv``
+     - two x32 SDRAMs behind 0.5 ns of board trace, preloaded with the model's ``sdram.hex``
+   * - DAC board
+     - ``tb/models/lvds_receiver.sv``
+     - one receiver per connector, framed by the frame pair and clocked by the forwarded clock
+   * - Primitives
+     - ``tb/models/ecp5_prims.sv``
+     - PLLs with a random lock time, edge-clock gates and dividers with a random release delay, gearing and I/O cells
+   * - Checker
+     - ``tb/top/tb_top.sv``
+     - compares the received periods with the model, follows mutes and starts, measures the frame-marker latency
+   * - Four-state bench
+     - ``tb/top/tb_xcheck.sv``
+     - the same board in Icarus, without receivers, watching the control outputs for unknown levels
+
+The expected values come from ``python3 -m model.vectors top``, whose
+files are described in the model section of the specification. The swap
+case uses ``tb/top/swap_vectors.py``, which builds the same playlist as
+the model and a second one from another seed at byte address
+``0x4000100``, and computes the streams as they play A for two frames and
+B from then on. It writes the same files.
+
+Clock settings
+~~~~~~~~~~~~~~
+
+Every CI case runs with both clocks off nominal and drifting, for example
++37 ppm drifting at -20 ppm/ms on the reference and -45 ppm drifting at
++30 ppm/ms on the oscillator. The frame-sync pulse leaves a fixed delay
+after its reference edge, drawn per run from 2.0 to 8.85 ns. In simulation
+``clk_dp`` rises on the reference edge, so this keeps the pulse 0.5 ns
+inside the capture window of 1.5 to 9.35 ns that the specification
+assumes. Flops start at zero, as after configuration.
+
+
+Checking
+--------
+
+Each side is followed by its own small state machine. While muted, every
+received period must carry zeros on the data and frame pairs. A frame
+marker (``111000000000000000``) on a muted side starts a run. From then
+on, period ``k`` of the run is compared with line ``k`` of the model's
+files, and the frame pair must carry the marker at every multiple of
+307,200 and the plain pattern between them. The forwarded clock must
+carry ``1010...`` in every compared period. Once the vectors are used up,
+the frame and clock pairs are still checked.
+
+A run may only end when the script has announced the cause. The
+announcement gives the time by which the outputs must be zeros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Outputs zero by
+   * - Reference stopped
+     - 0.75 us after its last edge, as the specification states
+   * - ``COMMAND.restart``, ``COMMAND.memory_reset``, ``CONTROL`` cleared, slip
+     - 2 us after the script starts the access or sees the pulse (the bench's own bound)
+   * - Oscillator stopped
+     - 20 us (the bench's own bound)
+
+Periods that start after the cause and before the deadline may hold
+anything and are not compared. A run that stops with no announced cause
+fails, and so does a side that plays on after its deadline.
+
+For every start the bench records the bit position of the frame marker
+after the reference edge that launched the last frame-sync pulse before
+it, counting 18 bits per reference period. Every start of a case must give
+the same position on each side, and the two sides must lie within one
+sample period (18 bits) of each other.
+
+At the end of a case the bench also requires zero errors from both SDRAM
+models, no bit on either connector before the first frame marker, at least
+one compared period on each side, and, where the case uploaded data, the
+uploaded words in the SDRAM models. Uploads whose burst overlaps the span
+from 5 us before to 2 us after a memory reset or an oscillator stop are
+not checked, because the specification lets a host access in flight be
+lost.
+
+Every check counts. A case ends with the line ``<case>: N passed, M
+failed`` and exits non-zero when ``M`` is not zero or ``N`` is zero. A
+missing or short vector file, an unparsed line, an unknown script command,
+a time-out or a missing summary is a failure.
+
+Watching windows
+~~~~~~~~~~~~~~~~
+
+The receivers take about two thirds of the simulation time while the
+outputs run, so a script can stop watching during long stretches in which
+nothing is compared, such as the two frames before a playlist swap. The
+receivers' clock pins are then held low. When watching resumes, the first
+period is dropped, the receiver realigns on the next frame edge and the
+period count of the run is taken from the number of reference periods
+since its frame marker. A stop or restart inside such a stretch is still
+caught, because the next compared period then does not match.
+
+
+Host port model
+---------------
+
+The model drives ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata``
+from flops on ``clk_sys``, takes ``reg_ack`` through two flops of its own
+and follows the four steps of the register access in the interface
+document. It fails when ``reg_ack`` is high with no request, when it
+rises within four cycles of a request (a left-over answer), or when no
+answer comes within 2,500 cycles. ``rst_host`` drops an access in flight,
+which fails the script line unless the line allows it (``write_reset``,
+and ``poll``, which reads again). A read queued while ``rst_host`` is high
+goes out on the first ``clk_sys`` edge after the reset ends.
+
+The SDRAM host ports change on the falling edge of ``clk_sys``. The memory
+side's section of the specification, which sets their valid and ready
+rules, is not written yet, so the model assumes these rules: a word moves
+on a rising edge with valid and ready high, each word of a write burst
+carries its own address and the last one ``host_wr_last``, and a read
+returns ``host_rd_len`` plus one words with ``host_rd_data_last`` on the
+last. It fails when either port accepts a transfer while
+``memory_in_reset`` is high.
+
+Script
+~~~~~~
+
+A script has one command a line. ``REG`` is a register name of the
+interface document (``PHASE_INCREMENT_07`` for a per-stream register) or
+an address. Numbers are decimal, ``0x`` hexadecimal, or
+``rand:LOW:HIGH``, drawn from the run's seed. ``$VECTORS`` stands for the
+vector directory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Action
+   * - ``write REG DATA``, ``write_refused REG DATA``
+     - write that must be accepted, or refused
+   * - ``write_reset REG DATA``
+     - write whose answer may be lost to the host reset it causes
+   * - ``read REG VALUE [MASK]``, ``read_refused REG``
+     - read compared under the mask, or one that must be refused
+   * - ``poll REG VALUE MASK TIMEOUT_US``
+     - read until equal under the mask
+   * - ``save REG NAME [MASK]``, ``check REG NAME OFFSET [MASK]``
+     - keep a value, and compare a later read with it plus an offset
+   * - ``program FILE``
+     - write the model's ``registers.txt``: the playlist base, the twelve phase increments, ``COMMAND.commit`` and ``CONTROL`` for ``RUN``
+   * - ``status FILE``
+     - compare ``STREAM_STATUS`` of every stream with the model's ``scenario.txt``
+   * - ``session``
+     - compare ``HOST_SESSION`` with the port's ``host_session`` input
+   * - ``after_host_reset REG VALUE``
+     - read issued on the first ``clk_sys`` edge after ``rst_host`` falls
+   * - ``after_memory_reset WORD COUNT SEED``
+     - SDRAM write offered from the first edge after ``memory_in_reset`` falls, then read back
+   * - ``mem_write``, ``mem_read WORD COUNT SEED``
+     - SDRAM burst of a pattern of the address and seed, and its read-back
+   * - ``uploads WORD WORDS MBPS``, ``uploads stop``
+     - background bursts of 32 words at a mean rate, every pass with a new seed
+   * - ``traffic REG VALUE``, ``traffic stop``
+     - background reads of a register that must hold the value
+   * - ``mark``, ``fraction REG WINDOW PERCENT``, ``limit REG MAX [MASK]``
+     - measurement registers against a bound, the window against the time since ``mark``
+   * - ``wait_us``, ``repeat COUNT`` ... ``end``, ``include FILE``, ``log``, ``finish``
+     - flow
+   * - ``tb ACTION ...``
+     - bench action, below
+
+.. list-table:: Bench actions
+   :header-rows: 1
+
+   * - Action
+     - Effect
+   * - ``ref_stop``, ``ref_start``, ``ref_scale F``, ``ref_ppm P D``
+     - reference lost (and mute expected), back, off frequency, offset and drift
+   * - ``osc_stop US``, ``osc_ppm P D``
+     - oscillator stopped for a time, offset and drift
+   * - ``fs_start DELAY``, ``fs_stop``, ``fs_skip``, ``fs_shift PERIODS``, ``fs_offset NS``
+     - tester control, in reference periods
+   * - ``wait_pulse US``, ``wait_pulse_near US TIMEOUT_US``
+     - wait for the next pulse, or until it is due within a time
+   * - ``expect_mute US``
+     - the outputs must be zeros within the time
+   * - ``wait_start US``, ``wait_periods N US``, ``wait_vectors US``
+     - wait for the next start, or for a period of the run
+   * - ``watch on``, ``watch off``
+     - receivers watching or idle
+   * - ``check_muted``, ``check_playing``, ``check_clock running|stopped``, ``check_pin NAME LEVEL``
+     - state of the outputs and status pins
+   * - ``check_uploads``
+     - uploaded words against the SDRAM models
+
+
+Cases
+-----
+
+Scripts are in ``tests/cases/top``. Each case is one make target with its
+own vector directory, log and summary under ``build/tb/top``. All cases
+share one Verilator build, which a lock keeps to one at a time when cases
+run side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Model scenario, periods
+     - What it shows
+     - CI
+   * - ``tb-top-mix``
+     - ``cluster-mix``, 20,480
+     - each cluster with its own mix (2,048 + 512 + 512, 2,048 + 1,024 + 512, three 512 with extended CP, three 2,048) with 200 Mb/s of uploads, status and events clean
+     - yes
+   * - ``tb-top-numerology``
+     - ``numerology-change``, 20,480
+     - every stream through a change of numerology at 15,360
+     - yes
+   * - ``tb-top-dmrs``
+     - ``dmrs-ptrs``, 20,480
+     - DMRS type 1 and 2 and PTRS segments at every size
+     - yes
+   * - ``tb-top-oneblock``
+     - ``one-block``, 20,480
+     - one-block symbols between full-load ones
+     - yes
+   * - ``tb-top-latency``
+     - ``cluster-mix``, 4,096
+     - first start from a tester running since power-up, then 5 reference losses, 10 datapath restarts and 5 replay restarts at random times, each compared for 2,048 periods, with one frame-marker position throughout
+     - yes
+   * - ``tb-top-swap``
+     - swap of two ``cluster-mix`` playlists, 622,592
+     - base written in frame 0, ``PLAYLIST_SWAP`` reads ``swap_pending`` and frame 2, playlist B from the first symbol of frame 2 on all twelve streams
+     - yes
+   * - ``tb-top-framesync``
+     - ``cluster-mix``, 311,296
+     - a pulse 3,000 samples late (the boundary bridged and counted missing, playout compared past it, then a slip), a pulse 145 samples early (a slip), each restart compared from the start of the playlist
+     - yes
+   * - ``tb-top-resets``
+     - ``cluster-mix``, 20,480
+     - datapath restart with a commit while down, memory reset with a write offered in its first cycle, host reset with a read in its first cycle and replay untouched, reference loss and return with the tester left running, system reset from an oscillator stop, all with uploads running
+     - yes
+   * - ``tb-top-xcheck``
+     - none
+     - Icarus, four-state: no unknown level on a control output from the first register access on, through the SDRAM initialization and a host write (about 260 us)
+     - yes
+   * - ``tb-top-fullload``
+     - ``cluster-mix``, 327,680
+     - a whole frame of every mix with refresh and 1 Gb/s of uploads, ``SDRAM_BUSY`` against 70% of ``SDRAM_WINDOW`` and ``GRID_WAIT_WORST`` against 1,125 ``clk_sys`` cycles (the 9 us bound)
+     - no
+   * - ``tb-top-refloss``
+     - ``cluster-mix``, 327,680
+     - reference loss at a random point of each tenth of a frame, each followed by a compared restart
+     - no
+
+``make tb-top`` runs the CI cases. ``TOP_TB_SEED`` sets the seed of the
+vectors and of every random choice, ``TOP_TB_TIMEOUT`` the wall-clock
+limit of a CI case (280 s) and ``TOP_TB_CASES`` the script folder. A case
+that has to be reproduced is rerun with the same seed. For a closer look
+at a mismatch, the bench binary takes ``+dump_periods=N`` and then writes
+the first ``N`` received periods of every run, as I and Q per stream, to
+``received_left.txt`` and ``received_right.txt`` in the case directory.
+
+The 2,048-point streams reach at least nine symbols in the 20,480-period
+cases and the 512-point streams at least thirty. The latency case compares
+2,048 periods after each of its 21 starts, which is just under one
+2,048-point symbol, because the case is about the start and not about the
+arithmetic.
+
+
+Limits
+------
+
+* The Ethernet port, the host protocol and the ``ETH_RX_*`` counters are
+  not covered, and the content is preloaded rather than uploaded.
+* The scenarios hold no bad descriptors, so the fault bits are only
+  checked to stay clear.
+* The swap frame is expected to stay readable in ``swap_frame`` after the
+  swap, with ``swap_pending`` clear. The interface document only says what
+  the field holds while the swap is pending.
+* The reset of ``clk_dp`` alone has no port that the bench can watch, so
+  its first-cycle access is a commit and status reads sent while the
+  datapath is down.
+* The latency is measured against the reference edge in simulation, where
+  ``clk_dp`` rises on that edge. The routed delay ``d`` of the
+  specification is not modelled.
+
+
+Status
+------
+
+The cases were run on the working tree while the design was being put
+together. ``tb-top-xcheck`` passes. Every Verilator case builds and fails,
+and the first failure is the same in all of them: no frame marker follows
+the first frame-sync pulse after priming. ``STATUS`` then reads
+``0x3C17`` (primed, both sides ready, not playing), and playout starts at
+the next pulse, one frame later. Behind that, every SDRAM read through the
+host port returns the word after the one addressed, and both SDRAM models
+report a clock period of 3.985 ns on ``sdram_a_clk`` and ``sdram_b_clk``
+before the system PLL locks. ``tb-top-fullload`` and ``tb-top-refloss`` were not
+run.
+
