@@ -115,7 +115,7 @@ together and released far end first.
    * - ``rst_dp``
      - ``clk_dp``
      - every datapath restart
-     - clusters, frame timing, stream settings, datapath status, LVDS sides
+     - clusters (until the stream settings are taken), frame timing, stream settings, datapath status, LVDS sides
    * - ``rst_mem_link``, ``rst_host_link``, ``rst_dp_link``
      - ``clk_ctl``
      - with ``rst_mem``, ``rst_host`` and ``rst_dp``
@@ -239,11 +239,12 @@ Frame-sync sampling
 ~~~~~~~~~~~~~~~~~~~
 
 ``frame_sync`` is captured on ``clk_dp`` by a flop in its I/O cell,
-passes one more flop and is edge-detected, so the frame starts two
+passes one more flop and is edge-detected, and the frame starts 266
 ``clk_dp`` cycles after the capture edge (``frame_boundary`` and
-``fs_event`` high, first ``sample_ce`` of the frame). The capture is
-deterministic only if the pulse edge stays clear of the capture flop's
-setup and hold window, so we assume the following of the tester.
+``fs_event`` high, first ``sample_ce`` of the frame). That is two cycles
+for the flops and a lead of 264 cycles, which is explained below. The
+capture is deterministic only if the pulse edge stays clear of the capture
+flop's setup and hold window, so we assume the following of the tester.
 
 .. list-table:: Frame-sync assumptions
    :header-rows: 1
@@ -272,21 +273,39 @@ the pulse inside the window.
 The first pulse after a reset sets up the frame grid. A frame is
 921,600 ``clk_dp`` cycles, and ``sample_ce`` marks one cycle in three
 from the frame start, with ``subframe_pos`` counting 0 to 30,719 in each
-subframe. A pulse that arrives on the grid (in the last cycle of a frame,
-seen after the two flops) is on time.
+subframe. The frame boundaries fall 264 cycles after the pulses, so a
+pulse is on time when it is seen after the two flops exactly 264 cycles
+before the last cycle of a frame. The aligning pulse sets the grid to that
+point, 88 samples before the end of subframe 9, and ``sample_ce`` runs
+from there, so the clusters see samples before the first boundary.
+
+The lead is there for the LVDS sides. They must start their edge clocks
+from a frame sync and need up to 241 cycles after it to be ready, as the
+LVDS output sides section describes. The top level therefore gives the
+sides an extra ``fs_event`` with the first ``sample_ce`` after a reset,
+which comes with the aligning pulse, 264 cycles (44 groups of six) ahead of
+the first frame boundary. The sides are then ready by that boundary even
+when priming ended before the pulse. With the 12-cycle event delay of the
+top level and the sides' own 68 bits, the first bit of a frame leaves the
+pins 278 ``clk_dp`` cycles plus 68 bit periods (3,139.5 ns, or 1,736 bit
+periods) after the capture edge of its pulse, on every start.
 
 Priming and start
 ~~~~~~~~~~~~~~~~~
 
 After a datapath restart the clusters have empty rings and stream
-buffers. The grid fetch fills the rings once ``dp_flush`` falls, the
-clusters prime their buffers and raise ``primed``. Frame timing starts
-playout (``run``) at the first frame boundary of the grid at which every
-cluster is primed and the stream settings have been taken, so the first
-sample of the first frame leaves a fixed time after the frame-sync edge.
-That time does not depend on how long priming took, on the numerology or
-on the restart, only on whole frames. ``run`` stays high until the next
-restart.
+buffers. They are held in reset until the stream settings have been taken,
+because a cluster judges its priming against its enabled streams and would
+otherwise report itself primed with every stream still disabled. The grid
+fetch fills the rings once ``dp_flush`` falls, the clusters prime their
+buffers and raise ``primed``. Frame timing starts playout (``run``) at the
+first frame boundary of the grid at which every cluster is primed, the
+stream settings have been taken and both LVDS sides are ready, so the
+first sample of the first frame leaves a fixed time after the frame-sync
+edge. That time does not depend on how long priming took, on the
+numerology or on the restart, only on whole frames. When priming is
+complete by the end of the lead, the first pulse both aligns the grid and
+starts playout. ``run`` stays high until the next restart.
 
 Slips and missing pulses
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,12 +315,12 @@ at once, which mutes the outputs, and holds ``slip_request`` until it is
 reset. The sequencer sees it within three ``clk_ctl`` cycles and restarts
 the datapath exactly as after a relock: flush, prime, and start at the
 first boundary of the grid that the next pulse sets up. A late pulse
-counts first as a missing pulse at the boundary it missed and then as a
-slip.
+counts first as a missing pulse at the point where it was due and then as
+a slip.
 
-A frame boundary that passes without a pulse is bridged by the local
-count. ``MISSING_COUNT`` and ``EVENTS.missing_pulse`` record it and
-playout carries on. A tester that gives only one pulse at the start is
+A pulse that is not seen when due, 264 cycles before a frame ends, is
+bridged by the local count. ``MISSING_COUNT`` and ``EVENTS.missing_pulse``
+record it and playout carries on. A tester that gives only one pulse at the start is
 served the same way, with one missing pulse counted every frame.
 
 

@@ -128,12 +128,19 @@ its edge clock from it and pulses ``slip``. A frame sync that moves by an
 even number of samples stays on the grid, and the side simply follows it
 with the same latency.
 
-Frame timing keeps its side of this as follows. It raises ``fs_event`` a
-fixed number of ``clk_dp`` cycles after the frame-sync edge at the pin,
-which the clocking section gives, and it starts playout only at a frame
-boundary at which both sides show ``ready``. A side becomes ready at the
-earliest 112 cycles after the first frame sync that follows a restart, so
-the second frame sync after a restart is the earliest start.
+The top level keeps its side of this as follows. Frame timing puts its
+frame boundaries 264 cycles after the tester's pulses, and the sides get
+``fs_event`` at every boundary and once more with the first ``sample_ce``
+after a reset, which comes with the pulse that aligns the grid, 264 cycles
+ahead of the first boundary. The lead is 44 groups, so the extra event is
+a frame sync on the side's own grid. The side starts its edge clock from
+that event and is ready 112 cycles later, or 241 cycles later if the
+second attempt of the start-up below is needed. Either way it is ready by
+the first boundary, so playout can start at the first pulse after
+priming. Frame timing still starts playout only at a boundary at which
+both sides show ``ready``, so a start-up that needs a third attempt delays
+the start by whole frames and never moves the bits. The clocking section
+gives the latency from the pulse to the pins.
 
 Normal operation
 ~~~~~~~~~~~~~~~~

@@ -196,7 +196,7 @@ module playout
       end
 
     assign begin_symbol = next_valid && (tick ? at_end && match_tick
-                                              : ce_d2 && mode == PLAY_NONE && match_idle);
+                                              : (ce_d2 || !running) && mode == PLAY_NONE && match_idle);
 
     assign playing[t] = mode != PLAY_NONE;
     assign playout_ready[t] = ~stream_enable[t] | playing[t];

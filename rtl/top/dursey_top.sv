@@ -142,8 +142,9 @@ module dursey_top (
   logic missing_pulse;
   logic [CLUSTERS-1:0] cluster_primed;
 
-  // Playout waits for both LVDS sides too, because a side is ready only
-  // some cycles after the first frame sync that follows a restart.
+  // Playout waits for both LVDS sides too. They are normally ready long
+  // before the first boundary, and a start-up that needs a third attempt
+  // delays the start by whole frames, never by bits.
   logic [1:0] side_ready;
 
   frame_timing timing (
@@ -197,9 +198,14 @@ module dursey_top (
   logic [CLUSTERS-1:0][2:0][11:0] cluster_q;
   logic [CLUSTERS-1:0][2:0][7:0] cluster_status;
 
+  // The clusters stay in reset until the stream settings have been taken.
+  // A cluster judges its priming against its enabled streams, and released
+  // with every stream still disabled it would report primed at once.
+  wire cluster_reset = rst_dp || !settings_valid;
+
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
     cluster engine (
-      .clk_sys, .rst_sys(rst_ring), .clk_dp, .rst_dp,
+      .clk_sys, .rst_sys(rst_ring), .clk_dp, .rst_dp(cluster_reset),
       .ring_wr_en(ring_wr_en[c]), .ring_wr_stream(ring_wr_stream[c]),
       .ring_wr_addr(ring_wr_addr[c]), .ring_wr_data(ring_wr_data[c]),
       .desc_wr_en(desc_wr_en[c]), .desc_wr_stream(desc_wr_stream[c]),
@@ -263,6 +269,18 @@ module dursey_top (
 
   wire frame_first = frame_marks[PLAYOUT_DELAY-1];
 
+  // The sides start their edge clocks from the first sample enable, which
+  // comes with the pulse that aligns the grid, so they are ready by the first
+  // frame boundary. It is a whole number of sample pairs ahead of that
+  // boundary and so lies on the sides' own grid.
+  logic grid_started;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) grid_started <= 1'b0;
+    else if (sample_ce) grid_started <= 1'b1;
+
+  wire grid_start = sample_ce && !grid_started;
+
   // The sides expect the frame-sync event one sample period ahead of the
   // frame marker, and their mute lifts with the first played sample, so
   // both follow the clusters' playout delay.
@@ -275,7 +293,7 @@ module dursey_top (
       event_marks <= '0;
       run_marks <= '0;
     end else begin
-      event_marks <= EVENT_DELAY'({event_marks, fs_event});
+      event_marks <= EVENT_DELAY'({event_marks, fs_event || grid_start});
       if (sample_ce) run_marks <= PLAYOUT_DELAY'({run_marks, run});
       if (!run) run_marks <= '0;
     end

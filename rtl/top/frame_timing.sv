@@ -1,12 +1,18 @@
 // Frame timing on clk_dp. The first frame-sync pulse after a reset sets up a
-// grid of 921,600-cycle frames, and the sample enable, subframe position and
-// frame boundary run on that grid from the local count, so a missing pulse is
-// bridged. A pulse anywhere else on the grid is a slip, which mutes at once and
-// asks the reset sequencer for a restart. Playout starts at the first frame
-// boundary at which every cluster is primed and the stream settings are valid.
+// grid of 921,600-cycle frames whose boundaries fall START_LEAD cycles after
+// the pulses, and the sample enable, subframe position and frame boundary run
+// on that grid from the local count, so a missing pulse is bridged. A pulse
+// anywhere else on the grid is a slip, which mutes at once and asks the reset
+// sequencer for a restart. Playout starts at the first frame boundary at which
+// every cluster is primed and the stream settings are valid.
 module frame_timing #(
   parameter int FRAME_SAMPLES = dursey_pkg::FRAME_SAMPLES,
-  parameter int SUBFRAME_SAMPLES = dursey_pkg::SUBFRAME_SAMPLES
+  parameter int SUBFRAME_SAMPLES = dursey_pkg::SUBFRAME_SAMPLES,
+  // The LVDS sides start from the aligning pulse and are ready at most 255
+  // cycles after it, when their second start-up attempt passes. The lead
+  // covers that and is a whole number of sample pairs, so the first boundary
+  // falls on their six-cycle grid.
+  parameter int START_LEAD = 264
 ) (
   input  logic        clk_dp,
   input  logic        rst_dp,
@@ -26,6 +32,8 @@ module frame_timing #(
 
   localparam logic [14:0] LAST_POSITION = 15'(SUBFRAME_SAMPLES - 1);
   localparam logic [3:0] LAST_SUBFRAME = 4'(FRAME_SAMPLES / SUBFRAME_SAMPLES - 1);
+  localparam logic [14:0] ALIGN_POSITION = 15'(SUBFRAME_SAMPLES - START_LEAD / 3);
+  localparam logic [14:0] PULSE_POSITION = ALIGN_POSITION - 15'd1;
 
   // pulse edge, second flop after the I/O cell
   logic sync_stable;
@@ -48,10 +56,15 @@ module frame_timing #(
   logic [1:0] phase;
   logic [3:0] subframe;
 
+  // An on-time pulse is seen START_LEAD cycles before the last cycle of a
+  // frame. The aligning pulse puts the grid at the cycle after that point, so
+  // samples run through the lead and the clusters see them before playout.
   wire frame_end = aligned && phase == 2'd2 && subframe_pos == LAST_POSITION
                    && subframe == LAST_SUBFRAME;
+  wire pulse_point = aligned && phase == 2'd2 && subframe_pos == PULSE_POSITION
+                     && subframe == LAST_SUBFRAME;
   wire align = pulse && !aligned;
-  wire next_start = align || frame_end;
+  wire next_start = frame_end;
 
   logic [1:0] next_phase;
   logic [14:0] next_position;
@@ -61,7 +74,11 @@ module frame_timing #(
     next_phase = phase;
     next_position = subframe_pos;
     next_subframe = subframe;
-    if (next_start) begin
+    if (align) begin
+      next_phase = 2'd0;
+      next_position = ALIGN_POSITION;
+      next_subframe = LAST_SUBFRAME;
+    end else if (next_start) begin
       next_phase = 2'd0;
       next_position = '0;
       next_subframe = '0;
@@ -94,7 +111,7 @@ module frame_timing #(
   assign fs_event = frame_boundary;
 
   // slip, missing pulse and start
-  wire slip = pulse && aligned && !frame_end;
+  wire slip = pulse && aligned && !pulse_point;
   wire start = next_start && !run && primed && settings_valid && !slip_request && !slip;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
@@ -105,7 +122,7 @@ module frame_timing #(
       frame_count <= '0;
       playing_frame_gray <= '0;
     end else begin
-      missing_pulse <= frame_end && !pulse;
+      missing_pulse <= pulse_point && !pulse;
       if (slip) slip_request <= 1'b1;
       if (slip || slip_request) run <= 1'b0;
       else if (start) run <= 1'b1;

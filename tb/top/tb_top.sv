@@ -279,6 +279,10 @@ module tb_top;
   realtime mute_from [2] = '{0.0, 0.0};
   realtime mute_deadline [2] = '{0.0, 0.0};
   bit clock_stopped_since_start = 1'b0;
+
+  // A datapath restart stops the forwarded clock, so the bit grid of the
+  // previous run is only expected to hold when the clock never paused.
+  bit clock_gap_seen [2] = '{1'b0, 1'b0};
   longint start_bits_left [$];
   longint start_bits_right [$];
   int data_failures [2] = '{0, 0};
@@ -306,7 +310,7 @@ module tb_top;
       if (tester.launch_history[k] < marker) last = k;
     if (last < 0) return -1;
     delta = marker - tester.launch_history[last];
-    return longint'(delta * 18.0 / tester.launch_period[last] + 0.5);
+    return longint'($floor(delta * 18.0 / tester.launch_period[last] + 0.5));
   endfunction
 
   task automatic record_start(input int side, input realtime marker);
@@ -450,9 +454,10 @@ module tb_top;
         fail($sformatf("%s: playout started again before the expected mute", side_names[side]));
         mute_armed[side] = 1'b0;
       end
-      if (!clock_stopped_since_start && !alignment_free[side])
+      if (!clock_stopped_since_start && !clock_gap_seen[side] && !alignment_free[side])
         check(rx_misframes[side] == misframe_base[side],
               $sformatf("%s: frame marker off the bit grid of the previous run", side_names[side]));
+      clock_gap_seen[side] = 1'b0;
       misframe_base[side] = rx_misframes[side];
       alignment_free[side] = 1'b0;
       run_state[side] = PLAYING;
@@ -476,8 +481,15 @@ module tb_top;
   // forwarded clock activity
   realtime last_clock_edge [2] = '{0.0, 0.0};
 
-  always @(left_clk) last_clock_edge[0] = $realtime;
-  always @(right_clk) last_clock_edge[1] = $realtime;
+  always @(left_clk) begin
+    if ($realtime - last_clock_edge[0] > 10.0) clock_gap_seen[0] = 1'b1;
+    last_clock_edge[0] = $realtime;
+  end
+
+  always @(right_clk) begin
+    if ($realtime - last_clock_edge[1] > 10.0) clock_gap_seen[1] = 1'b1;
+    last_clock_edge[1] = $realtime;
+  end
 
   // periods since the last start, counted by the receiver or, while it is
   // not watching, from the reference

@@ -20,10 +20,10 @@ STANDINS = {"cluster": ("rtl/cluster", ["rtl/gen"]),
 # (test, file, original text, planted text, what the test must report)
 MUTANTS = [
     ("frame_timing", "rtl/top/frame_timing.sv",
-     "wire slip = pulse && aligned && !frame_end;", "wire slip = 1'b0;",
+     "wire slip = pulse && aligned && !pulse_point;", "wire slip = 1'b0;",
      "early pulse not taken as a slip"),
     ("frame_timing", "rtl/top/frame_timing.sv",
-     "missing_pulse <= frame_end && !pulse;", "missing_pulse <= 1'b0;",
+     "missing_pulse <= pulse_point && !pulse;", "missing_pulse <= 1'b0;",
      "missing pulses reported"),
     ("top_control", "rtl/top/reset_sequencer.sv",
      "            if (step_done) begin\n              step <= DP_DATAPATH;\n              step_timer <= '0;\n              hold_dp <= 1'b0;",
