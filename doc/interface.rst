@@ -1049,15 +1049,17 @@ until the reference is back. The status pins keep working throughout.
 Host port
 ---------
 
-The Ethernet host port is not built yet. In this release
-``rtl/top/host_port.sv`` is a stub that holds the PHY in reset
-(``phy_reset_n`` low), drives the RGMII transmit pins and ``phy_mdc``
-low, leaves ``phy_mdio`` undriven and never requests a register or
-memory access. The device can therefore not be reached over Ethernet,
-the registers keep their reset values and replay never starts. The
-top-level testbench replaces the stub with a bus-functional model of the
-same name and ports, which plays a script of register and memory
-accesses.
+The host port (``rtl/top/host_port.sv`` and ``rtl/host/``) implements
+the protocol of the specification's host-protocol section over RGMII at
+1000 Mb/s. MDIO is not used and stays released, so the PHY must be
+strapped for 1000 Mb/s with its RGMII delays. ``phy_reset_n`` is held low
+for 10 ms after configuration only. The parameters ``MAC_ADDRESS``,
+``IP_ADDRESS``, ``PHY_RESET_CYCLES`` and ``ACTIVITY_BITS`` of
+``host_port`` set the device's addresses, that reset time and the activity
+pin's hold time. The top-level testbench replaces the port with a
+bus-functional model of the same name and ports, which plays a script of
+register and memory accesses, and the port has a testbench of its own
+(``make host-selfcheck``).
 
 .. list-table:: Ports of ``host_port``
    :header-rows: 1

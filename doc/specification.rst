@@ -657,3 +657,4 @@ of the LPF and of the constraints check.
 .. include:: spec/output.rst
 .. include:: spec/front.rst
 .. include:: spec/cluster.rst
+.. include:: spec/host-port.rst

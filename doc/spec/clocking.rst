@@ -425,8 +425,8 @@ memory side and the LVDS sides are not complete.
      - given by the LVDS sides, at 3.62 ns
    * - ``clk_eth_rx``, ``clk_sys``
      - received frames
-     - Gray-pointer FIFO of whole frames
-     - host port, not built yet
+     - FIFO of whole frames, an 8-bit Gray count of good frames and a 12-bit Gray count of freed words, each stepping by one, through two flops
+     - host port; the four receive events cross through ``cdc_pulse``
    * - ``clk_sys``, ``clk_mem_read``
      - SDRAM read data
      - capture flops in the I/O cells, fixed phase

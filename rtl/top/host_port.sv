@@ -1,5 +1,10 @@
-// Ethernet host port, not built yet: holds the PHY in reset and requests nothing
-module host_port (
+// Ethernet host port: ARP and the command protocol over UDP/IPv4 on RGMII
+module host_port #(
+  parameter logic [47:0] MAC_ADDRESS = 48'h0200_0000_0001,
+  parameter logic [31:0] IP_ADDRESS = 32'hC0A8_0102,
+  parameter int PHY_RESET_CYCLES = 1_250_000,
+  parameter int ACTIVITY_BITS = 22
+) (
   input  logic        clk_sys,
   input  logic        rst_host,
   input  logic        clk_sys_90,
@@ -42,33 +47,32 @@ module host_port (
   output logic        host_active
 );
 
-  // PHY held in reset, transmit pins low, MDIO released
-  assign phy_reset_n = 1'b0;
-  assign rgmii_txc = 1'b0;
-  assign rgmii_tx_ctl = 1'b0;
-  assign rgmii_txd = '0;
+  logic [7:0] rx_byte;
+  logic rx_valid;
+  logic rx_error;
+  logic [7:0] tx_byte;
+  logic tx_enable;
+
+  host_rgmii rgmii (
+    .clk_sys, .clk_sys_90, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .rx_byte, .rx_valid, .rx_error, .tx_byte, .tx_enable
+  );
+
+  host_core #(
+    .MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS), .PHY_RESET_CYCLES(PHY_RESET_CYCLES),
+    .ACTIVITY_BITS(ACTIVITY_BITS)
+  ) core (
+    .clk_sys, .rst_host, .clk_eth_rx(rgmii_rxc), .rst_eth_rx,
+    .rx_byte, .rx_valid, .rx_error, .tx_byte, .tx_enable, .phy_reset_n,
+    .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_error,
+    .host_wr_valid, .host_wr_ready, .host_wr_addr, .host_wr_data, .host_wr_last,
+    .host_rd_valid, .host_rd_ready, .host_rd_addr, .host_rd_len,
+    .host_rd_data_valid, .host_rd_data, .host_rd_data_last,
+    .memory_in_reset, .host_session, .eth_rx_events, .host_active
+  );
+
+  // management interface unused, the PHY runs from its straps
   assign phy_mdc = 1'b0;
   assign phy_mdio = 1'bz;
-
-  // no requests
-  assign reg_req = 1'b0;
-  assign reg_we = 1'b0;
-  assign reg_addr = '0;
-  assign reg_wdata = '0;
-  assign host_wr_valid = 1'b0;
-  assign host_wr_addr = '0;
-  assign host_wr_data = '0;
-  assign host_wr_last = 1'b0;
-  assign host_rd_valid = 1'b0;
-  assign host_rd_addr = '0;
-  assign host_rd_len = '0;
-  assign eth_rx_events = '0;
-  assign host_active = 1'b0;
-
-  logic unused_inputs;
-  assign unused_inputs = ^{clk_sys, rst_host, clk_sys_90, rst_eth_rx, rgmii_rxc, rgmii_rx_ctl, rgmii_rxd, phy_mdio,
-                           reg_ack, reg_rdata, reg_error, host_wr_ready, host_rd_ready,
-                           host_rd_data_valid, host_rd_data, host_rd_data_last, memory_in_reset,
-                           host_session};
 
 endmodule

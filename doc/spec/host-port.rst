@@ -1,0 +1,185 @@
+Host port implementation
+========================
+
+The host port carries out the Host protocol section of the specification.
+``host_port`` holds the RGMII I/O cells (``host_rgmii``) and the logic behind
+them (``host_core``). A frame goes through the receive side on ``clk_eth_rx``,
+the receive FIFO, the command pipeline on ``clk_sys`` and the sender, which
+also runs on ``clk_sys``.
+
+.. list-table:: Blocks
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``host_rgmii``
+     - ``clk_eth_rx``, ``clk_sys``, ``clk_sys_90``
+     - ``IDDRX1F`` on ``RXD`` and ``RX_CTL``, ``ODDRX1F`` on ``TXD``, ``TX_CTL`` and ``TXC``
+   * - ``host_receive``
+     - ``clk_eth_rx``
+     - preamble, FCS and header checks, FIFO writes
+   * - ``host_fifo``
+     - both
+     - 1,536 x 32 receive FIFO, frame count and released count in Gray code
+   * - ``host_commands``
+     - ``clk_sys``
+     - parse, execute and commit, register bus, SDRAM host port, reply store, reply queue
+   * - ``host_transmit``
+     - ``clk_sys``
+     - checksums, frame assembly, FCS
+
+Receive side
+------------
+
+The I/O cells give one byte per ``RXC`` cycle, with ``RX_DV`` from the rising
+edge and ``RX_DV`` xor ``RX_ER`` from the falling edge. ``host_receive`` checks
+every field of the receive checks table as its byte goes past, and keeps
+running ones' complement sums of the IPv4 header and of the UDP datagram with
+its pseudo header. The UDP sum stops at the UDP length, so Ethernet padding is
+left out. A frame with ``RX_ER`` set in any byte is counted as an FCS error.
+
+Every frame is written into the FIFO as it arrives, whether or not it will
+pass. The record of a frame is one record word and then the frame itself,
+FCS included, starting two bytes into its first word. The two bytes of padding
+put the command data, at frame byte 58, on a word boundary. The record word is
+written last.
+
+.. list-table:: Record word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - ARP request
+   * - 22 to 11
+     - words in the record, record word included
+   * - 10 to 0
+     - frame bytes, FCS included
+
+When the frame ends, the receive side decides within three cycles. A good
+frame gets its record word and the frame count steps by one. A frame that
+failed is dropped by moving the write pointer back to its record word, and the
+counter of the first failed check in table order is pulsed. A frame that does
+not fit stops being written at the first word without room and is counted as
+an overflow if every other check passed.
+
+The I/O cells and the byte register delay the line by three ``RXC`` cycles.
+After ``rst_eth_rx`` ends, the receive side therefore ignores anything it sees
+in its first three cycles and skips that frame whole, and takes the first
+frame whose preamble is sampled on the first ``RXC`` edge after the reset
+ends.
+
+Receive FIFO
+------------
+
+The FIFO holds 1,536 words of 32 bits (6,144 bytes) in three EBRs. The write
+side publishes complete frames by an 8-bit Gray count of frames, which steps
+by one per frame. ``clk_sys`` reads the records in order and works out the
+next record's address from the word count in the record word, so no address
+crosses.
+
+At commit the command pipeline frees the record's words. Freed words are
+handed back to the write side one per ``clk_sys`` cycle by a 12-bit released
+count in Gray code, so that count also steps by one. The write side sees room
+for ``1,536 - (written - released)`` words. The largest record, of a
+1,518-byte frame, is 381 words, and the FIFO holds four of them.
+
+Command pipeline
+----------------
+
+``host_commands`` is one state machine, so parse cannot start on a frame until
+the previous frame has committed and freed its record. It reads the first 16
+record words in 16 cycles and then decides.
+
+.. list-table:: Decision, in order
+   :header-rows: 1
+
+   * - Condition
+     - Next step
+   * - ARP request
+     - queue an ARP reply
+   * - ``version`` is not 1
+     - queue ``VERSION``
+   * - ``session`` is 0 or not the current session
+     - queue ``SESSION``
+   * - ``d = 0``
+     - wait for the slot, release it, execute
+   * - ``-4 <= d <= -1`` and the slot holds ``sequence`` with its valid bit
+     - queue the stored reply
+   * - ``d < 0``
+     - queue ``STALE``
+   * - ``d > 0``
+     - queue ``AHEAD``
+
+Execute waits while a queued reply or the reply being sent belongs to the
+slot. It then clears the slot's valid bit and checks the command rules. A bad
+command commits at once with ``BAD_COMMAND``. A memory command that finds
+``memory_in_reset`` high, or sees it rise before it is done, ends with
+``NOT_READY`` and leaves the slot empty.
+
+A register command runs the four-phase handshake of the register bus with
+``reg_ack`` through two flops, and takes ``reg_rdata`` and ``reg_error`` in
+the cycle that the synchronized acknowledge is seen. The commit waits until
+the acknowledge has fallen again. A memory write reads two FIFO words per
+SDRAM word and offers one burst of ``length / 8`` words with
+``host_wr_last`` on the last one. A memory read asks for ``length / 8`` words
+in one request and writes the returning words into the slot.
+
+Commit waits for room in the reply queue, which holds two replies. It queues
+the reply with the sender's MAC address, IPv4 address and UDP port, writes the
+slot's tag, status, length, data sum and valid bit for ``OK`` and
+``BAD_COMMAND``, steps ``E`` and frees the record.
+
+Reply store
+-----------
+
+The store has four slots of 128 words of 64 bits in two EBRs, addressed by
+slot and word. Register read data is kept in word 0. Each slot's header
+(valid bit, tag, opcode, status, length) and the ones' complement sum of its
+data sit in flops, so the sender can fill in the UDP checksum without reading
+the data twice. The port's reset clears the valid bits and the tags.
+
+Sender
+------
+
+The sender takes one reply from the queue, samples ``E`` and the session and
+sums both checksums over 19 cycles. It then loads the preamble and the
+58-byte header into a shift register and sends a byte per cycle, followed by
+the slot's data, padding to 60 bytes and the FCS. A gap of 12 byte times
+follows each frame. The checksums add 22 cycles ahead of the preamble, so a
+reply without data takes 106 cycles in all against the 84 byte times of the
+shortest frame with its preamble and gap.
+
+``TXD`` and ``TX_CTL`` leave from ``ODDRX1F`` cells on ``clk_sys`` with the
+low nibble in the first half of the cycle. ``TXC`` comes from an ``ODDRX1F``
+on ``clk_sys_90`` that sends 1 then 0, so its rising edge lies 2 ns after the
+data changes.
+
+PHY pins
+--------
+
+``phy_reset_n`` is held low for 1,250,000 ``clk_sys`` cycles (10 ms) after
+configuration and then stays high. A port reset does not reset the PHY,
+because the link would then drop for the time that autonegotiation takes.
+MDIO is not used. ``phy_mdc`` stays low and ``phy_mdio`` is released, so the
+PHY must be strapped for 1000 Mb/s full duplex with RGMII delays on both
+clocks.
+
+Verification
+------------
+
+The testbench in ``tb/unit/host`` drives RGMII frames from a PHY model with an
+``RXC`` 200 ppm slower than ``clk_sys``, and decodes every reply frame with
+its FCS, IPv4 and UDP checksums. A register slave on ``clk_ctl`` answers as
+the register block does and checks that a request is held until it is
+acknowledged. An SDRAM host-port model gives ``ready`` and read data with
+random gaps and checks that every write burst is contiguous.
+
+``make host-selfcheck`` runs the directed test and every case of
+``tests/cases/protocol``. The directed test covers register and memory
+commands of 8 to 1,024 bytes, each bad-command rule, ``VERSION``, every
+receive check with its counter, ARP, and a stored 1,024-byte reply of
+``E - 4`` that is still being sent when command ``E`` arrives.
+``make host-ooc`` places and routes ``host_core`` out of context at grade 8
+against 166 MHz on ``clk_sys`` and ``clk_eth_rx``.

@@ -1,0 +1,66 @@
+# Host port: lint, self-check against the protocol cases, out-of-context timing
+HOST_BUILD := $(BUILD)/host
+HOST_CHECK := tb/unit/host
+HOST_CORE_RTL := rtl/top/cdc_sync.sv rtl/top/cdc_pulse.sv rtl/cluster/gray_sync.sv rtl/host/host_receive.sv \
+                 rtl/host/host_fifo.sv rtl/host/host_commands.sv rtl/host/host_transmit.sv rtl/host/host_core.sv
+HOST_RTL := $(HOST_CORE_RTL) rtl/host/host_rgmii.sv rtl/top/host_port.sv
+HOST_CASES := $(sort $(wildcard tests/cases/protocol/*.txt))
+HOST_VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                  --top-module host_tb
+
+.PHONY: host host-lint host-selfcheck host-ooc
+
+host: host-lint host-selfcheck
+
+# lint -----------------------------------------------------------------------
+
+host-lint:
+	mkdir -p $(HOST_BUILD)
+	verilator --lint-only -Wall --timescale 1ns/1ps -Mdir $(HOST_BUILD)/lint --top-module host_port \
+	    $(HOST_RTL) $(PRIM_MODELS)
+	iverilog -g2012 -o $(HOST_BUILD)/lint.vvp -s host_port $(HOST_RTL) $(PRIM_MODELS)
+	yosys -q -l $(HOST_BUILD)/lint_yosys.log -p "read_slang $$(yosys-config --datdir)/ecp5/cells_bb.v \
+	    $(HOST_RTL) --top host_port; synth_ecp5 -top host_port"
+
+# self-check -----------------------------------------------------------------
+
+$(HOST_BUILD)/obj/tb: $(HOST_RTL) $(HOST_CHECK)/host_tb.sv $(PRIM_MODELS)
+	mkdir -p $(HOST_BUILD)
+	$(HOST_VERILATOR) -Mdir $(HOST_BUILD)/obj -o tb $(PRIM_MODELS) $(HOST_RTL) $(HOST_CHECK)/host_tb.sv \
+	    > $(HOST_BUILD)/build.log
+
+# Every run must end with its summary, at least one check passed and none
+# failed. A crash or a time-out leaves no summary and fails.
+host-selfcheck: $(HOST_BUILD)/obj/tb
+	mkdir -p $(HOST_BUILD)/cases
+	@status=0; \
+	for case in directed $(basename $(notdir $(HOST_CASES))); do \
+	  if [ $$case = directed ]; then arguments="+mode=directed"; \
+	  else $(PYTHON) $(HOST_CHECK)/case_script.py tests/cases/protocol/$$case.txt \
+	         --out $(HOST_BUILD)/cases/$$case.script || status=1; \
+	       arguments="+mode=case +script=$(HOST_BUILD)/cases/$$case.script"; fi; \
+	  timeout 300 $(HOST_BUILD)/obj/tb $$arguments > $(HOST_BUILD)/cases/$$case.log 2>&1; \
+	  summary=$$(grep -E '^host_tb: [0-9]+ passed, [0-9]+ failed$$' $(HOST_BUILD)/cases/$$case.log); \
+	  echo "$$case: $${summary:-no summary}"; \
+	  echo "$$summary" | grep -qE '^host_tb: [1-9][0-9]* passed, 0 failed$$' || { status=1; \
+	    grep FAIL $(HOST_BUILD)/cases/$$case.log | head -n 20; }; \
+	done; \
+	[ -n "$(HOST_CASES)" ] || { echo "no protocol cases"; status=1; }; \
+	exit $$status
+
+# out-of-context timing ------------------------------------------------------
+
+$(HOST_BUILD)/ooc/host_core.json: $(HOST_CORE_RTL)
+	mkdir -p $(HOST_BUILD)/ooc
+	yosys -q -l $(HOST_BUILD)/ooc/synth.log -p "read_slang $(HOST_CORE_RTL) --top host_core; \
+	    synth_ecp5 -nowidelut -top host_core -json $@; tee -q -o $(HOST_BUILD)/ooc/stat.txt stat"
+
+# The static placer stalls on the block RAMs of this small design, so the
+# analytic placer is used here.
+$(HOST_BUILD)/ooc/report.json: $(HOST_BUILD)/ooc/host_core.json
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer heap --seed 1 \
+	    --json $< --freq 166 --report $@ --log $(HOST_BUILD)/ooc/pnr.log > /dev/null 2>&1
+
+host-ooc: $(HOST_BUILD)/ooc/report.json
+	$(PYTHON) $(HOST_CHECK)/check_ooc.py --report $< --log $(HOST_BUILD)/ooc/pnr.log \
+	    --clock clk_sys --clock clk_eth_rx --mhz 166

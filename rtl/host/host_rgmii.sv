@@ -1,0 +1,46 @@
+// RGMII I/O cells: DDR capture on RXC, DDR launch on clk_sys, TXC from clk_sys_90
+module host_rgmii (
+  input  logic       clk_sys,
+  input  logic       clk_sys_90,
+
+  input  logic       rgmii_rxc,
+  input  logic       rgmii_rx_ctl,
+  input  logic [3:0] rgmii_rxd,
+  output logic       rgmii_txc,
+  output logic       rgmii_tx_ctl,
+  output logic [3:0] rgmii_txd,
+
+  output logic [7:0] rx_byte,
+  output logic       rx_valid,
+  output logic       rx_error,
+  input  logic [7:0] tx_byte,
+  input  logic       tx_enable
+);
+
+  // receive, low nibble and RX_DV on the rising edge
+  logic [3:0] rise_data;
+  logic [3:0] fall_data;
+  logic rise_control;
+  logic fall_control;
+
+  for (genvar i = 0; i < 4; i++) begin : g_rxd
+    IDDRX1F rxd_cell (.D(rgmii_rxd[i]), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rise_data[i]), .Q1(fall_data[i]));
+  end
+
+  IDDRX1F rx_ctl_cell (.D(rgmii_rx_ctl), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rise_control), .Q1(fall_control));
+
+  always_ff @(posedge rgmii_rxc) begin
+    rx_byte <= {fall_data, rise_data};
+    rx_valid <= rise_control;
+    rx_error <= rise_control ^ fall_control;
+  end
+
+  // transmit, TXC rises a quarter period after the data
+  for (genvar i = 0; i < 4; i++) begin : g_txd
+    ODDRX1F txd_cell (.SCLK(clk_sys), .RST(1'b0), .D0(tx_byte[i]), .D1(tx_byte[i+4]), .Q(rgmii_txd[i]));
+  end
+
+  ODDRX1F tx_ctl_cell (.SCLK(clk_sys), .RST(1'b0), .D0(tx_enable), .D1(tx_enable), .Q(rgmii_tx_ctl));
+  ODDRX1F txc_cell (.SCLK(clk_sys_90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
+
+endmodule
