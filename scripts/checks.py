@@ -27,4 +27,5 @@ CHECKS = [
     {"name": "tb-top-latency", "stage": 2, "timeout": 800, "cmd": "make -s tb-top-latency"},
     {"name": "planted-faults", "stage": 3, "timeout": 1800,
      "cmd": "python3 scripts/faults.py run --jobs 3 --checks lint constraints tb-ifft tb-cluster tb-framer front-selfcheck back-selfcheck ifft-selfcheck"},
+    {"name": "host-selfcheck", "stage": 1, "timeout": 900, "cmd": "make -s host-selfcheck"},
 ]
