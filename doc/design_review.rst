@@ -23,22 +23,22 @@ First review
      - ``clk_out`` edges meet ``clk_dp`` edges only on every second ``clk_dp`` edge, and a frame is an even 921,600 ``clk_dp`` cycles, so the ``CLKDIVF`` parity against frame sync is random per reset. Half of all restarts move every output by 3.62 ns (two bits per pair). A ``clk_dp`` to ``clk_out`` path launched on the other edge has 3.62 ns, not 7.23 ns.
      - critical
      - Edge-clock start-up at a fixed even ``clk_dp`` count after the first frame sync that follows a reset, with a parity check after start-up. Transfers into ``clk_out`` launch only on coinciding edges. Routed minimum and maximum delay plus skew reported at both grades.
-     - Not written yet: top-level latency test with a PLL model whose dividers start at a random phase, twenty resets and relocks at random times. Not run yet: crossing delay report at grade 8 and grade 7.
+     - ``make tb-top-latency`` (twenty resets and relocks at random times, frame marker position against the frame-sync edge on both sides) and ``make output-selfcheck`` (thirty restarts of one side). Crossing delays from ``rtl/output/flow/crossing_report.py`` at grade 8 in runs/pnr-01-grade8.md and, out of context, at both grades in runs/output-ooc.md. A left-side variation of one bit seen at first came from rounding in the testbench's measurement.
    * - R2
      - On a reference loss ``clk_dp`` is reset but the grid fetch keeps its ownership state and playlist walk, so after release the mapper and the fetch disagree about ring contents. A memory reset alone, and a one-sided reset of any Gray-coded crossing, break the same way.
      - critical
      - Both ends of every crossing are reset together. The fetch finishes its burst in flight, clears its per-stream state and reports clear before ``clk_dp`` is released. No handshake waits on a stopped clock.
-     - Not written yet: top-level tests of each clock domain reset alone in mid-traffic, an access in the first cycle after each reset ends, and reference loss at ten points across a frame.
+     - ``make tb-top-resets`` (each domain reset alone in mid-traffic, an access in the first cycle after each reset, reference loss and return). ``make top-selfcheck`` covers the sequencer and supervisor with stand-ins. Reference loss at ten points across a frame is not written yet.
    * - R3
      - The fetch and engine run ahead of playout by up to ten 512-point symbols, so a playlist base taken at the playout frame boundary is taken late and differently per stream.
      - major
      - The base is shadowed. One swap frame, the playing frame plus two, is latched for all streams, and every playlist walk is limited to less than one frame ahead of playout (see S3).
-     - Not written yet: swap under every numerology mix, first symbol of the new frame checked on all twelve streams.
+     - ``make tb-top-swap``.
    * - R4
      - With a window of two, read(7) then write(8) of one register with the reply to 7 lost returns the written value when 7 is resent. A port reset loses the expected sequence number. A frame parsed before the previous one commits sees a stale sequence number.
      - major
      - Reply store for the last window, read data included, resent for repeats without re-execution. Session number chosen at reset and echoed. Parse waits for the previous commit.
-     - Both Murphi models under ``make model`` (doc/spec/host-protocol.rst). The counterexamples are kept in ``tests/cases/protocol/`` for the host-port RTL, which is not built yet.
+     - Both Murphi models under ``make model`` and nine broken variants under ``make model-negative`` (doc/spec/host-protocol.rst). The counterexamples in ``tests/cases/protocol/`` all pass in ``make host-selfcheck``.
    * - R5
      - With a per-sample Doppler ramp, a suffix rotated when read is played N samples later with the wrong phase (24 degrees at 1 kHz and 2,048 points).
      - major
@@ -48,47 +48,47 @@ First review
      - A 106-block symbol with type-1 DMRS needs 1,272 contiguous segments where the plan allowed eight.
      - major
      - A segment covers a block range with a block stride and a 12-bit subcarrier mask. Segments must not overlap, and the lower-numbered segment wins where they do.
-     - Model tests with DMRS type 1, type 2 and PTRS in one slot (``tests/model``). Not written yet: the same at the top level.
+     - Model tests with DMRS type 1, type 2 and PTRS in one slot (``tests/model``), ``make front-selfcheck`` (masks, strides, overlap) and ``make tb-top-dmrs``.
    * - R7
      - A grid EBR takes 4 bytes per write cycle, so writing rings straight from the 8-byte channel holds the SDRAM 74% of the time, and 86% with 1 Gb/s of uploads.
      - major
      - The controller stages each run and writes the rings of two clusters at once.
-     - Not run yet: full-load run with uploads reporting the SDRAM busy fraction and the worst grid wait.
+     - ``make tb-top-fullload`` (outside CI) is written but not run yet.
    * - R8
      - With ping-pong grid halves a 2,048 + 512 + 512 cluster underruns once a grid takes more than 23.9 us, and a 512-point request behind eleven 2,048-byte runs waits 32.9 us.
      - major
      - Per-stream 4,096-byte ring holding several grids, fetch in playout-deadline order in runs of at most 256 bytes.
-     - Not run yet: full-load mixes colliding with refresh and uploads, worst grid wait against the bound of doc/spec/memory.rst.
+     - ``make tb-top-fullload`` (outside CI) is written but not run yet. ``make tb-cluster`` runs the mixes with a grid-fetch model that waits up to 800 ``clk_sys`` cycles per grid.
    * - R9
      - A one-block symbol at constant power per subcarrier is 20.3 dB below full load, so the 12-bit output alone gives -43.7 dB, and an 18-bit IFFT that halves at every stage gives -46.7 dB.
      - critical
      - Host-chosen stage scaling per symbol, output gain per symbol, EVM judged at the nominal output level. The floor below nominal is recorded in the specification as a limit of the 12-bit interface.
-     - Model EVM sweep in ``tests/model`` (runs/model-evm.md). Not written yet: RTL matching the model on the same cases.
+     - Model EVM sweep in ``tests/model`` (runs/model-evm.md). The RTL matches the model sample for sample in ``make tb-ifft`` and ``make tb-cluster``.
    * - R10
      - A planted fault that halves ``clk_dp``'s FREQUENCY or turns a frame pair's IO_TYPE from LVDS to LVCMOS25 passes lint, simulation, synthesis and pack.
      - major
      - A constraints check against the specification's pin and clock tables and the PLL settings, and planted faults in CI.
-     - ``constraints-check`` seen failing on bad LPFs. Not written yet: the planted-fault table in CI.
+     - ``make constraints-check`` with sixteen planted constraint faults, and the planted-fault table ``tests/faults/table.csv`` run by CI.
    * - R11
      - A frame-sync slip that realigns without a flush breaks the scheduler's forecast. A pulse 145 or more samples early makes the third of three aligned 2,048-point streams play unwritten words.
      - minor
      - A slip is handled exactly like a relock.
-     - Not written yet: tests with early, late and missing frame-sync pulses.
+     - ``make tb-top-framesync``, and the frame-timing testbench of ``make top-selfcheck``.
    * - R12
      - The first symbol after a start blends whatever the side buffer held, which differs from the model and shows as X in a four-state run.
      - minor
      - The first symbol's suffix term is zero.
-     - Model (``tests/model``). Not run yet: four-state Icarus run after reset and the model match on the first symbol after each restart.
+     - Model (``tests/model``), ``make tb-top-xcheck`` (four-state Icarus run, no unknown control output after reset) and the first symbol after each restart in ``make tb-top-resets``.
    * - R13
      - The system PLL's four outputs were all taken, leaving no SDRAM read-capture phase. The PHY reset sat in a 3.3 V bank while the PHY's RGMII runs at 2.5 V.
      - minor
      - Memory and Ethernet transmit share ``clk_sys`` with separate resets, freeing an output for read capture. PHY reset moved to bank 3.
-     - SDRAM interface budget in doc/spec/memory.rst, pin table in doc/interface.rst. Not written yet: RGMII budget.
+     - SDRAM interface budget in doc/spec/memory.rst, pin table in doc/interface.rst. The RGMII budget is not written yet.
    * - R14
      - A radix-2-squared pipeline for 2,048 points has five twiddle multipliers, which at four each is 20, not 18.
      - minor
      - The multiplier ahead of stage 2 has only eighth-circle constants and needs two.
-     - Synthesis report of one engine (runs/ifft-ooc.md).
+     - Synthesis report of one engine: 18 MULT18X18D (runs/ifft-ooc.md).
 
 Second review
 -------------
@@ -111,12 +111,12 @@ Second review
      - Gray-coded ring pointers that jump by a whole grid change several bits at once, so one synchronizer sample can decode a wrong value and overwrite unread words.
      - critical
      - Grids cross as Gray-coded counts that step by one per grid, and both sides know each grid's length from its descriptor. The host port's receive FIFO will publish whole frames the same way.
-     - Not written yet: ring unit test with a synchronizer that samples every bit at a random one of two cycles.
+     - The rings and the host port's receive FIFO cross only counts that step by one (``make front-selfcheck``, ``make host-selfcheck``). A test whose synchronizer samples each bit at a random one of two cycles is not written yet.
    * - S3
      - Rings are filled with as many grids as fit, so a sparse stream's walk runs frames ahead of a full one and a playlist swap takes effect in different frames on different streams.
      - major
      - One swap frame, the playing frame plus two, is latched for all streams when the base is written, and no walk starts a symbol more than one frame ahead of playout.
-     - Not written yet: swap test with a one-block stream beside full-grid streams.
+     - ``make tb-top-swap`` swaps under every mix. A one-block stream beside full-grid streams is not in it yet.
    * - S4
      - Scaling by the occupied span halves at all eleven stages for two single blocks at opposite edges of a 106-block carrier, which leaves -45.6 dB.
      - major
@@ -126,4 +126,4 @@ Second review
      - The ``CLKDIVF`` reset release is captured on the 3.62 ns edge-clock grid, so a release path checked against 7.23 ns can start the divider one edge-clock period later when hot.
      - major
      - The release paths are listed as ``clk_dp`` to edge-clock crossings with their minimum and maximum routed delay plus skew inside one 3.62 ns window at both grades, and the parity is checked after start-up.
-     - Not run yet: crossing delay report at both grades. Not written yet: parity-check test.
+     - ``rtl/output/flow/crossing_report.py`` at grade 8 on the whole design (runs/pnr-01-grade8.md) and at both grades out of context (runs/output-ooc.md). The parity check and its retry are exercised by ``make output-selfcheck``, whose variant with the check bypassed must fail and does.
