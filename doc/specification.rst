@@ -658,3 +658,4 @@ of the LPF and of the constraints check.
 .. include:: spec/front.rst
 .. include:: spec/cluster.rst
 .. include:: spec/host-port.rst
+.. include:: spec/memory.rst

@@ -1,0 +1,537 @@
+Memory side
+===========
+
+The memory side runs on ``clk_sys`` (125 MHz) and turns the two 32-bit SDR
+SDRAMs into one 64-bit channel for the grid fetch and the host port. The SDRAM
+controller (``sdram_ctrl``) executes runs of 1 to 32 words within one SDRAM row.
+The host access block (``host_access``) stages uploads and splits host reads into
+runs. The grid fetch (``grid_fetch``) walks the twelve playlists and writes
+descriptors and grids into the clusters' queues and rings. ``sdram_phy`` holds
+every SDRAM I/O register, and ``memory_top`` joins it to ``memory_core``, which
+contains the rest.
+
+SDRAM channel
+-------------
+
+Each chip is a 512 Mbit x32 SDR SDRAM with 4 banks, 8,192 rows and 512
+columns. The two chips have their own address and command pins but always
+receive the same command, so they act as one 64-bit channel of 16 Mi words.
+Bytes 0 to 3 of a word are in SDRAM A and bytes 4 to 7 in SDRAM B.
+
+A 64-bit word address ``a`` (24 bits) maps to column ``a[8:0]``, bank
+``a[10:9]`` and row ``a[23:11]``. A row of the channel holds 4 KiB, and
+consecutive rows rotate through the four banks, so a linear run crosses at most
+one row end and lands in another bank when it does.
+
+The controller uses burst length 1 with one READ or WRITE command per word and
+CAS latency 3 (mode register ``0x030``). A run can therefore end on any word,
+and a following run to an open row costs no extra command. Banks stay open after
+a run. A run to another row of an open bank costs a PRECHARGE and an ACTIVE.
+
+.. list-table:: SDRAM timing used by the controller (assumed figures of a -7 part)
+   :header-rows: 1
+
+   * - Parameter
+     - Assumed figure
+     - Cycles at 8 ns
+   * - CAS latency
+     - 3
+     - 3
+   * - tRCD, tRP
+     - 20 ns
+     - 3
+   * - tRAS
+     - 42 ns
+     - 6
+   * - tRC
+     - 63 ns
+     - 8
+   * - tRRD
+     - 14 ns
+     - 2
+   * - tWR
+     - 15 ns
+     - 2
+   * - tRFC
+     - 70 ns
+     - 9
+   * - tMRD
+     - 2 clocks
+     - 2
+   * - refresh
+     - 8,192 per 64 ms
+     - one every 960 cycles
+   * - power-up wait
+     - 100 us
+     - 25,000 cycles (200 us)
+
+Refresh is owed every 960 cycles (8,192 refreshes in 62.9 ms) and served at the
+end of the run in progress, which is at most 42 cycles later. A refresh closes
+all banks. Refresh continues through a ``clk_dp`` reset and a flush.
+
+After reset the controller holds CKE high with NOP for 200 us, then issues
+PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE REGISTER. DQM is high
+until the mode register is set. A register that only configuration clears
+remembers that the power-up wait has been done, so a later memory reset skips it
+and waits 16 cycles instead, for tRAS and tWR of whatever was open.
+
+Runs are taken in this order: a refresh that is owed, then the host if it gets a
+turn, then the grid fetch. While the fetch has a run waiting the host gets one
+run in five. Host reads and host writes alternate when both wait.
+
+I/O cells
+~~~~~~~~~
+
+Every SDRAM output register sits in its pin's IOLOGIC. The cells are ECP5
+primitives, instantiated once per pin with the ``keep`` attribute, because
+nextpnr packs a register into an IOLOGIC only if it drives that one pin and
+synthesis would otherwise merge the copies for the two chips.
+
+.. list-table:: I/O cells per chip
+   :header-rows: 1
+
+   * - Pins
+     - Primitive
+     - Clock
+     - Reason
+   * - CS#, RAS#, CAS#, WE#, DQM
+     - ``OFS1P3BX``
+     - ``clk_sys``
+     - preset puts NOP and masks on the pins during reset
+   * - CKE, BA, A
+     - ``OFS1P3DX``
+     - ``clk_sys``
+     - clear holds CKE low during reset
+   * - CLK
+     - ``ODDRX1F`` with D0 = 0, D1 = 1
+     - ``clk_sys``
+     - the forwarded clock is ``clk_sys`` inverted, with the clock-to-out of an I/O register
+   * - DQ output and enable
+     - ``OFS1P3DX``, ``OFS1P3BX`` into ``BB``
+     - ``clk_mem_read``
+     - the enable register drives ``T`` directly, high (released) in reset
+   * - DQ input
+     - ``IFS1P3DX``
+     - ``clk_mem_read``
+     - read capture in the I/O cell
+
+An IOLOGIC has a single clock, so all three DQ registers of a pin run on
+``clk_mem_read``. Write data and the drive enable pass a ``clk_sys``
+falling-edge stage on their way to the DQ cells, and the captured read data is
+taken into ``clk_sys`` one cycle later. A READ command handed to the phy in
+cycle ``m`` returns its data from the phy in cycle ``m + 6``.
+
+Because the SDRAM clock is ``clk_sys`` inverted, the chips sample commands half
+a period after they leave the FPGA, in the middle of their eye. ``read_slang``
+needs the ECP5 cell library loaded first
+(``read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v``), and the
+simulation models of the five cells are in ``tb/unit/memory_selfcheck``.
+
+Interface timing
+~~~~~~~~~~~~~~~~
+
+The budget below uses these figures, all assumed: FPGA clock-to-pad of an I/O
+register 2.5 to 4.5 ns, skew between output pins of one chip 0.4 ns, I/O input
+register setup and hold 0.5 ns each, ``clk_mem_read`` against ``clk_sys``
+within 0.3 ns of its set phase, board flight 0.3 to 0.7 ns with clock and data
+of one chip matched within 0.1 ns, and the SDRAM's tAC 5.4 ns, tOH 2.7 ns,
+tIS and tDS 1.5 ns, tIH and tDH 0.8 ns, tHZ 5.4 ns. Times are relative to the
+``clk_sys`` edge that launches a command.
+
+.. list-table:: SDRAM interface budget (assumed figures as listed above)
+   :header-rows: 1
+
+   * - Path
+     - Available
+     - Required
+     - Margin
+   * - command and address setup at the SDRAM
+     - 4.0 - 0.4 - 0.1 = 3.5 ns
+     - tIS 1.5 ns
+     - 2.0 ns
+   * - command and address hold at the SDRAM
+     - 3.5 ns
+     - tIH 0.8 ns
+     - 2.7 ns
+   * - write data setup at the SDRAM
+     - 4.0 - 0.6 - 0.5 - 0.3 = 2.6 ns
+     - tDS 1.5 ns
+     - 1.1 ns
+   * - write data hold at the SDRAM
+     - 4.0 + 0.6 - 0.5 - 0.3 = 3.8 ns
+     - tDH 0.8 ns
+     - 3.0 ns
+   * - read data setup at the FPGA
+     - capture at +0.6 - 0.3, data valid from -0.7
+     - 0.5 ns
+     - 0.5 ns
+   * - read data hold at the FPGA
+     - data valid until +1.8, capture at +0.6 + 0.3
+     - 0.5 ns
+     - 0.4 ns
+   * - ``clk_sys`` falling edge to DQ cells on ``clk_mem_read``
+     - 4.6 - 0.3 = 4.3 ns
+     - clock-to-out, route and setup
+     - route at most 3.6 ns
+   * - DQ input cells to ``clk_sys``
+     - 7.4 - 0.3 = 7.1 ns
+     - clock-to-out, route and setup
+     - route at most 6.4 ns
+
+Read data is valid at the FPGA pins from
+``tCO + 2 flight + tAC - 12 ns`` to ``tCO + 2 flight + tOH - 4 ns`` around the
+``clk_sys`` edge four cycles after the command leaves the I/O cell. With the
+slowest corner (4.5 ns, 0.7 ns) the window opens at -0.7 ns and with the fastest
+(2.5 ns, 0.3 ns) it closes at +1.8 ns. We capture at +0.6 ns, so
+``clk_mem_read`` is the system PLL's ``CLKOS2`` at 125 MHz with a phase of
++27 degrees against ``CLKOP``, three fine steps of 0.2 ns at the 625 MHz VCO.
+The same phase launches write data 0.6 ns after the commands, inside the write
+eye.
+
+A READ-to-WRITE turnaround of five cycles keeps the SDRAM's last read data
+(driven until at most 6.6 ns after the fifth edge) clear of the FPGA's first
+write data (from 3.1 ns after the sixth). A READ may follow a WRITE at once.
+
+nextpnr times each clock alone, so the two crossing paths at the bottom of the
+table are not checked by it and must be taken from the routed delays of the
+full design.
+
+Host access
+-----------
+
+.. list-table:: Host port, ``clk_sys``
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``host_wr_valid``, ``host_wr_ready``
+     - 1, 1
+     - write handshake, one 64-bit word per transfer
+   * - ``host_wr_addr``
+     - 24
+     - word address, taken with the first word of a burst
+   * - ``host_wr_data``
+     - 64
+     - byte ``i`` of the word in bits ``8i + 7`` to ``8i``
+   * - ``host_wr_last``
+     - 1
+     - last word of a burst, the next word starts a new burst
+   * - ``host_rd_valid``, ``host_rd_ready``
+     - 1, 1
+     - read request handshake
+   * - ``host_rd_addr``
+     - 24
+     - first word address
+   * - ``host_rd_len``
+     - 8
+     - number of words minus one, 1 to 256 words
+   * - ``host_rd_data_valid``, ``host_rd_data``
+     - 1, 64
+     - read data in address order, with no backpressure
+   * - ``host_rd_data_last``
+     - 1
+     - last word of a request
+
+Both ready signals stay low during reset and until the initialization is done,
+about 200 us after power-up. Words of a write burst go to consecutive addresses.
+They are collected into a two-slot buffer of 32 words and written as runs that
+end at ``host_wr_last``, at a row end, or at the first 64-byte boundary once a
+run holds 25 words. A replay read is one run, so it sees each aligned 64-byte
+block of a host write either all old or all new.
+
+One read request is accepted at a time, and the next is accepted once the
+previous one has gone out as runs. A read starts only when every accepted write
+has reached the SDRAM, and it waits for an open write burst to end. The
+requester must take every read word, so it needs room for ``host_rd_len + 1``
+words before it asks.
+
+Grid fetch
+----------
+
+Walks
+~~~~~
+
+Each stream has a playlist walk that reads its playlist table entry at the
+current base, then its slot entries, then the symbol records of each slot. For
+every symbol the walk reads the record in runs of at most 32 words (256 bytes).
+The first run of a record reads 32 words, or up to the row end, because the grid
+length is still unknown. Word 2 of the descriptor gives ``grid_bytes``, and
+the record then ends ``80 + grid_bytes`` rounded up to 8 bytes after its start.
+Words of a first run beyond the record are dropped.
+
+The 20 descriptor words go to queue entry ``grids written mod 4``. Word 3 is
+not copied: the fetch writes 1 into it for the last symbol of a slot whose
+end-of-frame flag is set and 0 otherwise. The grid's first
+``ceil(min(grid_bytes, 1536) / 4)`` words go to the ring from the stream's
+write pointer on, and the padding and any bytes beyond 1,536 are not written.
+The next record always starts after the stated ``grid_bytes``. When the
+descriptor and every grid word have been written, the stream's
+``grids_written_gray`` steps by one.
+
+A slot loops back to entry 0 after ``slot_count`` entries. The walk reads the
+table entry again only at a swap or a restart.
+
+.. list-table:: Content the fetch handles without stopping
+   :header-rows: 1
+
+   * - Content
+     - Fetch behaviour
+   * - ``flags`` bit 0 clear or ``slot_count`` of 0
+     - the walk parks and fetches nothing until a swap
+   * - ``symbol_count`` of 0
+     - taken as 1, so a walk always moves forward
+   * - ``grid_bytes`` above 1,536
+     - 1,536 bytes go to the ring, the record length uses the stated value
+   * - address bits 31 to 27
+     - ignored
+
+Ring room and queue entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fetch keeps, per stream, the ring's free words, the grids in flight, the
+write pointer and a four-entry list of the word count and playout samples of
+each grid written. When ``grids_released_gray`` (two flops on ``clk_sys``)
+steps, the oldest grid's words return to the free count.
+
+A record is started only when a queue entry is free and the ring has at least
+384 free words, the largest grid. The exact rule would need the grid length,
+which arrives with the record itself. The difference matters only when the ring
+holds more than 640 words of grids, which takes at least two grids, one of them
+2,048 points long, so the stream then has a whole 2,048-point symbol (71 us)
+queued beyond its next grid.
+
+Deadline order
+~~~~~~~~~~~~~~
+
+Runs go out in playout-deadline order. The deadline proxy of a stream is the
+number of playout samples (``N + CP`` per grid) of the grids in its ring that
+the mapper has not yet released. A stream with fewer samples queued runs out
+sooner because every stream plays 30.72 Msps, so the proxy orders the streams
+by the time at which their ring would be empty. It ignores the samples already
+in the stream buffers, which differ by at most two symbols between streams. The
+key is compared in units of 32 samples, ties go to the lower stream, and the
+order is taken anew for every run, so a stream whose grid was just released can
+overtake a grid in progress.
+
+Staging and drains
+~~~~~~~~~~~~~~~~~~
+
+Each run lands in one of four staging slots of 32 words, at most two per
+cluster. Two drains empty the slots into the rings of two clusters at once,
+four bytes per cycle each, so the channel goes on with other runs while a ring
+is written. Drain 0 serves clusters 0 and 2 and drain 1 clusters 1 and 3,
+alternating between its two clusters, so the drains never meet on a cluster
+port. A drain starts when its slot has its first word and never overtakes the
+data, and the slots of one cluster are drained in order. One drain carries
+500 MB/s, far above the 160 MB/s that two clusters need at most.
+
+Playlist swap
+~~~~~~~~~~~~~
+
+The fetch keeps its own copy of the playing frame (``playing_frame_gray``
+through two flops). When ``base_update`` arrives, it latches one swap frame for
+all streams, ``F = playing copy + 2``, and reports it on ``swap_frame``. Each
+walk takes the new base when it starts the first symbol of frame ``F``: at the
+end of an end-of-frame slot it reads its table entry again at the new base and
+starts at slot entry 0. No walk may read a slot entry or start a symbol of a
+frame beyond ``playing copy + 1``, so no walk can have read anything of frame
+``F`` when ``F`` is latched, and every stream's first symbol of frame ``F``
+comes from the new playlist.
+
+For example, a base written while frame 7 plays gives ``F = 9``. The walks
+finish frame 8 from the old playlist and start frame 9 from the new one.
+
+A walk can still stand at the start of frame ``F`` on the old base, waiting at
+the frame limit for its slot entry. This happens when it finished frame
+``F - 1`` before the base arrived, or while the operation that finished it was
+in flight. Such a walk takes the new base at once and reads its table entry
+again. A short frame makes this the normal case, because the walk then reaches
+the frame limit long before playout catches up.
+
+A parked walk takes the new base when the playing copy reaches ``F - 1`` and
+starts with frame ``F``. A walk that is late and still short of ``F`` when frame
+``F`` plays takes the new base at its next slot end. ``swap_pending`` stays high
+until every walk has the new base. A base written while a swap is pending waits,
+and only the newest such base is kept. It is taken as a new swap as soon as the
+pending one completes. Before the walks have started, and at a flush, a new base
+is taken at once and ``swap_frame`` reads 0.
+
+``replay_enable`` low pauses the walks after the run in flight, and they resume
+where they stopped.
+
+Resets and flush
+~~~~~~~~~~~~~~~~
+
+``dp_flush`` (``clk_sys``, from the reset sequencer) is raised before the
+``clk_dp`` side is held in reset. The fetch stops issuing runs, waits until the
+data of every run already taken has returned, then clears its walks, counts,
+slots and Gray outputs and raises ``dp_flush_done``. It stays clear and holds
+``dp_flush_done`` high until ``dp_flush`` falls, and the walks restart from their
+playlists' first slots in the next cycle. The sequencer must therefore keep
+``dp_flush`` high until the clusters, their ring write ports included, are out of
+reset and their ``grids_released_gray`` read zero.
+
+``rst_sys`` resets the whole memory side, the controller included, which then
+initializes the SDRAMs again without the power-up wait. The clusters must be
+reset with it: ``rst_dp`` and the reset of the rings' write ports must be
+asserted whenever ``rst_sys`` is, and released no earlier.
+
+Status
+~~~~~~
+
+.. list-table:: Status outputs, ``clk_sys``
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``init_done``
+     - 1
+     - the SDRAMs are initialized
+   * - ``worst_wait``
+     - 16
+     - longest grid wait in cycles since ``stats_clear``, saturates at 65,535
+   * - ``busy_cycles``
+     - 32
+     - cycles in which the channel served a run or a refresh
+   * - ``window_cycles``
+     - 32
+     - cycles since ``stats_clear``, both counters stop at the top
+   * - ``swap_frame``
+     - 8
+     - frame ``F`` of the last swap
+   * - ``swap_pending``
+     - 1
+     - a swap has not yet reached every walk
+
+A grid wait runs from the first cycle in which the stream's ring has room for a
+grid (as defined above, with the walk active and within the frame limit) to the
+step of its ``grids_written_gray``. Waits longer than 2^20 cycles (8.4 ms) are
+not measured correctly.
+
+Channel load
+------------
+
+A run of ``n`` words costs ``n + 2`` cycles when its row is open, ``n + 5`` when
+its bank is closed and ``n + 8`` when another row of its bank is open. A
+512-point record of a full grid (464 bytes, 58 words) is a 32-word first run,
+usually to a closed row, and a 26-word run to the same row, 68 cycles in all.
+
+.. list-table:: Channel busy fraction, twelve 512-point streams with full grids and 1 Gb/s uploads
+   :header-rows: 1
+
+   * - Load
+     - Rate
+     - Busy
+   * - grids, 672,700 records per second at 68 cycles
+     - 2.50 Gb/s
+     - 36.6 %
+   * - slot entries, one per 14 symbols at 9 cycles
+     -
+     - 0.4 %
+   * - refresh, 130,200 per second at about 13 cycles
+     -
+     - 1.4 %
+   * - uploads in 32-word runs at 42 cycles
+     - 1 Gb/s
+     - 16.4 %
+   * - total
+     -
+     - 54.7 %
+
+Twelve 512-point streams with full grids are the heaviest replay at 2.50 Gb/s
+(1,024 points give 2.28 Gb/s and 2,048 points 2.17 Gb/s). At the plan's bound
+of 2.95 Gb/s, with half of the runs to closed rows, the total is 61.3 %. Both
+stay within the 70 % budget. The full-load self-check measures 51.5 % with
+twelve 512-point streams and 49.3 % with 2,048 + 512 + 512 points per cluster,
+both with 1 Gb/s uploads (``make memory-selfcheck``).
+
+Grid wait bound
+---------------
+
+The worst wait falls on the last of four 2,048-point grids requested at the same
+instant, one per cluster, while each of the eight 512-point streams of the same
+clusters requests one grid with an earlier deadline. Any order has to move these
+grids through the channel before the last one completes:
+
+.. list-table:: Worst grid wait, four 2,048-point and eight 512-point grids
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - data, 4 x 202 + 8 x 58 words
+     - 1,272
+   * - run overhead, one row change per record and 2 cycles per run
+     - 160
+   * - two refreshes
+     - 26
+   * - slot entries of twelve walks
+     - 108
+   * - drain of the last run, its pipeline and the written step
+     - 79
+   * - engine steps of the last grid between its first run and its next
+     - 18
+   * - host runs, two buffered and one per 256 cycles of the wait at 42 cycles
+     - 84 + 16.4 % of the wait
+
+The wait ``W`` then satisfies ``W = 1,747 + 0.164 W``, so ``W`` is 2,090
+cycles (16.7 us). The scheduling of the clusters holds while every grid arrives
+within 17 us of the moment its ring has room. With twelve 512-point streams the
+same sum gives 1,353 cycles (10.8 us).
+
+The bound assumes that the records of one grid share a row, as the host software
+writes them. If every run of the burst went to another row of its bank, the
+overhead would grow to 8 cycles per run and the bound to 2,434 cycles (19.5 us),
+beyond the 17 us. The plan's figure of about 9 us does not hold for the mix of
+four aligned 2,048-point grids, because their data alone takes 6.5 us of the
+channel.
+
+The full-load self-check measures 780 cycles with twelve 512-point streams and
+1,730 cycles with 2,048 + 512 + 512 points per cluster, the 2,048-point streams
+of all four clusters aligned.
+
+Resources
+---------
+
+.. list-table:: Utilization of ``memory_core``, grade 8 (``make memory-ooc``)
+   :header-rows: 1
+
+   * - Resource
+     - Used
+     - Plan
+   * - LUT4 including carry and RAM LUTs
+     - see ``runs/memory-ooc.md``
+     - 3,500
+   * - EBR
+     - 5
+     - 6
+   * - multipliers
+     - 0
+     - 0
+
+The five EBRs are the staging buffer (two), the host write buffer (two) and the
+grids' word and sample list. ``sdram_phy`` adds 114 IOLOGIC cells and about 80
+fabric registers.
+
+Verification
+------------
+
+``make memory-selfcheck`` runs ``tb/unit/memory_selfcheck`` with both SDRAM
+models (``tb/models/sdram_model.sv``), which check command timing, refresh and
+initialization and model the read data window. The functional run checks every
+descriptor queue word and ring word against the reference walk of
+``make_content.py``, with streams 0, 1, 4, 5 and 7 on 512, 1,024 and 2,048
+points, a record across a row end, a record on the last word of a row, empty and
+capped grids, a swap, a flush and a memory reset in mid-traffic, and host
+traffic. Stream 7 plays one short symbol per frame, so its walk waits at the
+frame limit when the swap is latched. It
+runs in Verilator at three corners of the interface budget (clock-to-out 2.5,
+3.5 and 4.5 ns with flight 0.3, 0.5 and 0.7 ns) and in Icarus. Two full-load
+runs in Verilator check the grid wait against the bound above and the busy
+fraction against 70 %.
+
+The routed delays of the two clock crossings of the phy, and the phy's own
+timing, need the full design with its pin plan and were not run here. The
+packing of all 114 I/O registers into IOLOGIC cells is checked by
+``make memory-ooc`` with scratch pins in the SDRAM banks.

@@ -1,0 +1,96 @@
+# Memory side: lint, self-check and out-of-context timing of clk_sys
+MEMORY_BUILD := $(BUILD)/memory
+MEMORY_CHECK := tb/unit/memory_selfcheck
+MEMORY_CORE_RTL := rtl/memory/sdram_ctrl.sv rtl/memory/host_access.sv rtl/memory/grid_fetch.sv \
+                   rtl/memory/memory_core.sv
+MEMORY_RTL := $(MEMORY_CORE_RTL) rtl/memory/sdram_phy.sv rtl/memory/memory_top.sv
+MEMORY_CELLS := $(MEMORY_CHECK)/ecp5_io_cells.sv
+MEMORY_TB := $(MEMORY_CELLS) tb/models/sdram_model.sv $(MEMORY_CHECK)/memory_selfcheck_tb.sv
+MEMORY_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                    --top-module memory_selfcheck_tb
+MEMORY_RESULT := $(PYTHON) $(MEMORY_CHECK)/check_result.py
+
+# Worst grid wait of the derivation in the memory section of the specification
+MEMORY_WAIT_BOUND := 2090
+
+.PHONY: memory memory-lint memory-selfcheck memory-ooc
+
+memory: memory-lint memory-selfcheck
+
+# lint -----------------------------------------------------------------------
+
+memory-lint:
+	mkdir -p $(MEMORY_BUILD)
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps $(MEMORY_CHECK)/lint.vlt $(MEMORY_CELLS) \
+	    $(MEMORY_RTL) --top-module memory_top
+	verilator --lint-only -Wall --timing $(MEMORY_CHECK)/lint.vlt tb/models/sdram_model.sv \
+	    --top-module sdram_model
+	iverilog -g2012 -o $(MEMORY_BUILD)/lint.vvp -s memory_top $(MEMORY_CELLS) $(MEMORY_RTL)
+	iverilog -g2012 -o $(MEMORY_BUILD)/model.vvp -s sdram_model tb/models/sdram_model.sv
+	yosys -q -l $(MEMORY_BUILD)/lint_yosys.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
+	    read_slang $(MEMORY_RTL); synth_ecp5 -top memory_top"
+
+# self-check -----------------------------------------------------------------
+
+$(MEMORY_BUILD)/%/content.hex: $(MEMORY_CHECK)/make_content.py
+	$(PYTHON) $< --mode $* --out $(MEMORY_BUILD)/$*
+
+# corners of the interface budget: I/O clock-to-out and board flight in ns
+MEMORY_CORNER_nominal := -DIO_TCO=3.5 -DBOARD_FLIGHT=0.5
+MEMORY_CORNER_fast := -DIO_TCO=2.5 -DBOARD_FLIGHT=0.3
+MEMORY_CORNER_slow := -DIO_TCO=4.5 -DBOARD_FLIGHT=0.7
+
+$(MEMORY_BUILD)/%/obj/tb: $(MEMORY_TB) $(MEMORY_RTL)
+	mkdir -p $(MEMORY_BUILD)/$*
+	$(MEMORY_VERILATOR) $(MEMORY_CORNER_$*) -Mdir $(MEMORY_BUILD)/$*/obj -o tb \
+	    $(MEMORY_TB) $(MEMORY_RTL) > $(MEMORY_BUILD)/$*/build.log 2>&1
+
+$(MEMORY_BUILD)/icarus.vvp: $(MEMORY_TB) $(MEMORY_RTL)
+	mkdir -p $(MEMORY_BUILD)
+	iverilog -g2012 -o $@ -s memory_selfcheck_tb $(MEMORY_TB) $(MEMORY_RTL)
+
+memory-selfcheck: $(MEMORY_BUILD)/functional/content.hex $(MEMORY_BUILD)/load-512/content.hex \
+                  $(MEMORY_BUILD)/load-mixed/content.hex $(MEMORY_BUILD)/nominal/obj/tb \
+                  $(MEMORY_BUILD)/fast/obj/tb $(MEMORY_BUILD)/slow/obj/tb $(MEMORY_BUILD)/icarus.vvp
+	-timeout 600 $(MEMORY_BUILD)/nominal/obj/tb +content=$(MEMORY_BUILD)/functional +mode=functional \
+	    > $(MEMORY_BUILD)/functional_nominal.log 2>&1
+	-timeout 600 $(MEMORY_BUILD)/fast/obj/tb +content=$(MEMORY_BUILD)/functional +mode=functional \
+	    > $(MEMORY_BUILD)/functional_fast.log 2>&1
+	-timeout 600 $(MEMORY_BUILD)/slow/obj/tb +content=$(MEMORY_BUILD)/functional +mode=functional \
+	    > $(MEMORY_BUILD)/functional_slow.log 2>&1
+	-timeout 900 vvp -n $(MEMORY_BUILD)/icarus.vvp +content=$(MEMORY_BUILD)/functional +mode=functional \
+	    > $(MEMORY_BUILD)/functional_icarus.log 2>&1
+	-timeout 900 $(MEMORY_BUILD)/nominal/obj/tb +content=$(MEMORY_BUILD)/load-512 +mode=load \
+	    +wait_bound=$(MEMORY_WAIT_BOUND) > $(MEMORY_BUILD)/load_512.log 2>&1
+	-timeout 900 $(MEMORY_BUILD)/nominal/obj/tb +content=$(MEMORY_BUILD)/load-mixed +mode=load \
+	    +wait_bound=$(MEMORY_WAIT_BOUND) > $(MEMORY_BUILD)/load_mixed.log 2>&1
+	$(MEMORY_RESULT) functional $(MEMORY_BUILD)/functional_nominal.log $(MEMORY_BUILD)/functional_fast.log \
+	    $(MEMORY_BUILD)/functional_slow.log $(MEMORY_BUILD)/functional_icarus.log
+	$(MEMORY_RESULT) load $(MEMORY_BUILD)/load_512.log $(MEMORY_BUILD)/load_mixed.log
+
+# out-of-context timing ------------------------------------------------------
+
+$(MEMORY_BUILD)/ooc/memory_core.json: $(MEMORY_CORE_RTL)
+	mkdir -p $(MEMORY_BUILD)/ooc
+	yosys -q -l $(MEMORY_BUILD)/ooc/synth.log -p "read_slang $(MEMORY_CORE_RTL); \
+	    synth_ecp5 -nowidelut -top memory_core -json $@"
+
+$(MEMORY_BUILD)/ooc/report.json: $(MEMORY_BUILD)/ooc/memory_core.json
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1 \
+	    --json $< --freq 166 --report $@ --log $(MEMORY_BUILD)/ooc/pnr.log > /dev/null 2>&1
+
+# packing of the I/O cells, with scratch pins in the SDRAM banks
+$(MEMORY_BUILD)/ooc/probe.json: rtl/memory/sdram_phy.sv $(MEMORY_CHECK)/memory_phy_probe.sv
+	mkdir -p $(MEMORY_BUILD)/ooc
+	yosys -q -l $(MEMORY_BUILD)/ooc/synth_probe.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v \
+	    +/ecp5/cells_bb.v; read_slang $^; synth_ecp5 -nowidelut -top memory_phy_probe -json $@"
+
+$(MEMORY_BUILD)/ooc/pack.log: $(MEMORY_BUILD)/ooc/probe.json $(MEMORY_CHECK)/scratch_pins.py
+	$(PYTHON) $(MEMORY_CHECK)/scratch_pins.py > $(MEMORY_BUILD)/ooc/scratch.lpf
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only --json $< \
+	    --lpf $(MEMORY_BUILD)/ooc/scratch.lpf --log $@ > /dev/null 2>&1
+
+memory-ooc: $(MEMORY_BUILD)/ooc/report.json $(MEMORY_BUILD)/ooc/pack.log
+	$(PYTHON) $(MEMORY_CHECK)/check_ooc.py --report $(MEMORY_BUILD)/ooc/report.json \
+	    --synth-log $(MEMORY_BUILD)/ooc/synth.log --pack-log $(MEMORY_BUILD)/ooc/pack.log \
+	    --clock clk_sys --mhz 166

@@ -1,0 +1,184 @@
+// Host port side of the SDRAM controller.
+// Writes are staged in a two-slot buffer of 32 words and handed to the controller as
+// runs that break only at 64-byte boundaries and row ends, so a replay read sees each
+// aligned 64-byte block either old or new. Reads are split into runs of at most 32
+// words within a row and wait until every accepted write has reached the SDRAM.
+module host_access (
+  input  logic clk_sys,
+  input  logic rst_sys,
+  input  logic init_done,
+
+  // host write port
+  input  logic        host_wr_valid,
+  output logic        host_wr_ready,
+  input  logic [23:0] host_wr_addr,
+  input  logic [63:0] host_wr_data,
+  input  logic        host_wr_last,
+
+  // host read port
+  input  logic        host_rd_valid,
+  output logic        host_rd_ready,
+  input  logic [23:0] host_rd_addr,
+  input  logic [7:0]  host_rd_len,
+  output logic        host_rd_data_valid,
+  output logic [63:0] host_rd_data,
+  output logic        host_rd_data_last,
+
+  // to sdram_ctrl
+  output logic        host_read_valid,
+  input  logic        host_read_ready,
+  output logic [23:0] host_read_addr,
+  output logic [4:0]  host_read_len,
+  output logic        host_read_last,
+  output logic        host_write_valid,
+  input  logic        host_write_ready,
+  output logic [23:0] host_write_addr,
+  output logic [4:0]  host_write_len,
+  output logic        host_write_slot,
+  input  logic        host_write_done,
+  input  logic        wbuf_read,
+  input  logic [5:0]  wbuf_addr,
+  output logic [63:0] wbuf_data,
+  input  logic        rd_valid,
+  input  logic        rd_host,
+  input  logic        rd_last,
+  input  logic        rd_last_run,
+  input  logic [63:0] rd_data
+);
+
+  // write buffer, two slots of 32 words
+  logic [63:0] buffer [0:63];
+
+  logic fill_slot;
+  logic [5:0] fill_count;
+  logic [23:0] fill_start;
+  logic [23:0] next_addr;
+  logic in_burst;
+  logic [1:0] slot_full;
+  logic [1:0][23:0] slot_addr;
+  logic [1:0][4:0] slot_len;
+  logic write_head;
+  logic write_active;
+
+  logic wr_accept;
+  logic [23:0] word_addr;
+  logic [23:0] word_next;
+  logic [5:0] count_next;
+  logic close_run;
+
+  assign host_wr_ready = init_done && !slot_full[fill_slot];
+  assign wr_accept = host_wr_valid && host_wr_ready;
+  assign word_addr = in_burst ? next_addr : host_wr_addr;
+  assign word_next = word_addr + 24'd1;
+  assign count_next = fill_count + 6'd1;
+  assign close_run = host_wr_last || word_addr[8:0] == 9'h1FF
+                     || (word_addr[2:0] == 3'h7 && fill_count >= 6'd24) || fill_count == 6'd31;
+
+  // read register and output register of the block RAMs, two cycles
+  logic [63:0] buffer_q;
+
+  always_ff @(posedge clk_sys) begin
+    if (wr_accept) buffer[{fill_slot, fill_count[4:0]}] <= host_wr_data;
+    if (wbuf_read) buffer_q <= buffer[wbuf_addr];
+    wbuf_data <= buffer_q;
+  end
+
+  always_ff @(posedge clk_sys or posedge rst_sys) begin
+    if (rst_sys) begin
+      fill_slot <= 1'b0;
+      fill_count <= '0;
+      fill_start <= '0;
+      next_addr <= '0;
+      in_burst <= 1'b0;
+      slot_full <= '0;
+      slot_addr <= '0;
+      slot_len <= '0;
+      write_head <= 1'b0;
+      write_active <= 1'b0;
+    end else begin
+      if (wr_accept) begin
+        in_burst <= !host_wr_last;
+        next_addr <= word_next;
+        if (fill_count == 6'd0) fill_start <= word_addr;
+        if (close_run) begin
+          slot_full[fill_slot] <= 1'b1;
+          slot_addr[fill_slot] <= fill_count == 6'd0 ? word_addr : fill_start;
+          slot_len[fill_slot] <= fill_count[4:0];
+          fill_slot <= !fill_slot;
+          fill_count <= '0;
+        end else begin
+          fill_count <= count_next;
+        end
+      end
+
+      if (host_write_valid && host_write_ready) write_active <= 1'b1;
+      if (host_write_done) begin
+        slot_full[write_head] <= 1'b0;
+        write_head <= !write_head;
+        write_active <= 1'b0;
+      end
+    end
+  end
+
+  assign host_write_valid = slot_full[write_head] && !write_active;
+  assign host_write_addr = slot_addr[write_head];
+  assign host_write_len = slot_len[write_head];
+  assign host_write_slot = write_head;
+
+  // reads, the run length is registered one cycle ahead of the request
+  logic read_busy;
+  logic [23:0] read_addr;
+  logic [8:0] read_left;
+  logic writes_drained;
+  logic [5:0] run_words;
+  logic words_ready;
+
+  assign host_rd_ready = init_done && !read_busy;
+
+  assign host_read_valid = read_busy && writes_drained && words_ready;
+  assign host_read_addr = read_addr;
+  assign host_read_len = 5'(run_words - 6'd1);
+  assign host_read_last = read_left == 9'(run_words);
+
+  always_ff @(posedge clk_sys or posedge rst_sys) begin
+    if (rst_sys) begin
+      read_busy <= 1'b0;
+      read_addr <= '0;
+      read_left <= '0;
+      run_words <= '0;
+      words_ready <= 1'b0;
+      writes_drained <= 1'b0;
+    end else begin
+      logic [9:0] row_left;
+      logic [5:0] words;
+
+      // A write accepted before a read request is seen here before the request is
+      // ready, because words_ready follows the request by a cycle.
+      writes_drained <= slot_full == 2'b00 && fill_count == 6'd0 && !in_burst;
+
+      row_left = 10'd512 - {1'b0, read_addr[8:0]};
+      words = 6'd32;
+      if ({1'b0, read_left} < 10'(words)) words = read_left[5:0];
+      if (row_left < 10'(words)) words = row_left[5:0];
+      run_words <= words;
+      words_ready <= read_busy;
+
+      if (host_rd_valid && host_rd_ready) begin
+        read_busy <= 1'b1;
+        read_addr <= host_rd_addr;
+        read_left <= {1'b0, host_rd_len} + 9'd1;
+        words_ready <= 1'b0;
+      end else if (host_read_valid && host_read_ready) begin
+        read_addr <= read_addr + 24'(run_words);
+        read_left <= read_left - 9'(run_words);
+        words_ready <= 1'b0;
+        if (read_left == 9'(run_words)) read_busy <= 1'b0;
+      end
+    end
+  end
+
+  assign host_rd_data_valid = rd_valid && rd_host;
+  assign host_rd_data = rd_data;
+  assign host_rd_data_last = rd_valid && rd_host && rd_last && rd_last_run;
+
+endmodule
