@@ -615,8 +615,8 @@ primitive's default because its output is disabled.
    "CLKOS_FPHASE", "0", "2"
    "CLKOS2_ENABLE", "DISABLED", "ENABLED"
    "CLKOS2_DIV", "not set", "5"
-   "CLKOS2_CPHASE", "not set", "7"
-   "CLKOS2_FPHASE", "not set", "1"
+   "CLKOS2_CPHASE", "not set", "4"
+   "CLKOS2_FPHASE", "not set", "3"
    "CLKOS3_ENABLE", "DISABLED", "ENABLED"
    "CLKOS3_DIV", "not set", "10"
    "CLKOS3_CPHASE", "not set", "9"
@@ -651,7 +651,7 @@ output's own period.
    "VCO", "552.96 MHz", "625 MHz"
    "CLKOP", "clk_dp, 92.16 MHz, 0 degrees", "clk_sys, 125 MHz, 0 degrees"
    "CLKOS", "eclk_source, 276.48 MHz, 0 degrees", "clk_sys_90, 125 MHz, 90 degrees"
-   "CLKOS2", "not used", "clk_mem_read, 125 MHz, 225 degrees"
+   "CLKOS2", "not used", "clk_mem_read, 125 MHz, 27 degrees"
    "CLKOS3", "not used", "clk_ctl, 62.5 MHz, 0 degrees"
 
 Every third ``eclk_source`` edge coincides with a ``clk_dp`` edge, and
@@ -662,7 +662,7 @@ unrelated.
 
 ``ecppll`` confirms both configurations (``ecppll -i 30.72 -o 92.16
 --clkout1 276.48 --internal_feedback`` and ``ecppll -i 25 -o 125 --clkout1
-125 --phase1 90 --clkout2 125 --phase2 225 --clkout3 62.5``). For the DAC
+125 --phase1 90 --clkout2 125 --phase2 27 --clkout3 62.5``). For the DAC
 PLL it picks ``CLKI_DIV`` 5 and ``CLKFB_DIV`` 15, which reach the same VCO
 frequency through a 6.144 MHz phase detector. We use 1 and 3 instead
 because the noise of the phase detector then reaches ``clk_dp`` multiplied
@@ -671,8 +671,9 @@ origin, so the constraints check compares the phase offsets between
 outputs and not the raw values. ``scripts/check_constraints.py`` runs both
 commands and compares dividers, VCO frequencies and phase offsets.
 
-The read-capture phase of ``clk_mem_read`` (225 degrees, 5 ns after
-``clk_sys``) is set by the SDRAM read timing of the memory side. Changing
+The read-capture phase of ``clk_mem_read`` (27 degrees, 0.6 ns after
+``clk_sys``, three fine steps) is set by the SDRAM read timing of the
+memory side. Changing
 it means changing this table and ``rtl/top/pll_sys.sv`` together, and the
 constraints check fails until both agree.
 

@@ -17,7 +17,7 @@ fi
 # crossings into the edge clocks are measured on the routed design
 CROSSING_REPORT="$out/crossings.json" OUTPUT_GRADE="$speed" \
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" \
-  --json "$json" --lpf constraints/dursey.lpf --placer ${PLACER:-static} \
+  --json "$json" --lpf constraints/dursey.lpf --placer ${PLACER:-static} --router ${ROUTER:-router1} \
   --pre-place flow/pre_place.py \
   --post-route rtl/output/flow/crossing_report.py \
   --report "$out/report.json" --detailed-timing-report \

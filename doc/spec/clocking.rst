@@ -51,7 +51,7 @@ Clocks
      - RGMII ``TXC``
    * - ``clk_mem_read``
      - 125
-     - system PLL ``CLKOS2``: VCO divided by 5, 225 degrees
+     - system PLL ``CLKOS2``: VCO divided by 5, 27 degrees
      - SDRAM read capture
    * - ``clk_ctl``
      - 62.5
