@@ -427,6 +427,14 @@ module dursey_top (
   // host port
   logic host_active;
 
+  // The host port samples the memory reset as a level, so it gets a copy
+  // that is released on clk_sys like any reset and never as a raw input.
+  logic [1:0] memory_reset_seen;
+
+  always_ff @(posedge clk_sys or posedge rst_mem)
+    if (rst_mem) memory_reset_seen <= 2'b11;
+    else memory_reset_seen <= {memory_reset_seen[0], 1'b0};
+
   host_port host (
     .clk_sys, .rst_host, .clk_sys_90, .rst_eth_rx,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
@@ -435,7 +443,7 @@ module dursey_top (
     .host_wr_valid, .host_wr_ready, .host_wr_addr, .host_wr_data, .host_wr_last,
     .host_rd_valid, .host_rd_ready, .host_rd_addr, .host_rd_len,
     .host_rd_data_valid, .host_rd_data, .host_rd_data_last,
-    .memory_in_reset(rst_mem), .host_session, .eth_rx_events, .host_active
+    .memory_in_reset(memory_reset_seen[1]), .host_session, .eth_rx_events, .host_active
   );
 
   // status pins

@@ -374,7 +374,8 @@ module registers (
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_ctl)
-    if (host_reset_active && !session_taken) port_resets <= port_resets == 16'hffff ? 16'd1 : port_resets + 16'd1;
+    if (host_reset_active && !session_taken && !rst_ctl)
+      port_resets <= port_resets == 16'hffff ? 16'd1 : port_resets + 16'd1;
 
   always_ff @(posedge clk_ctl or posedge rst_ctl)
     if (rst_ctl) begin

@@ -44,7 +44,8 @@ endpackage
 // those that CPHASE sets, and the feedback output rises on the reference edge.
 // Before lock, and after the reference stops, the VCO runs free about 0.4 %
 // fast from a random tick count, so every output starts at a random phase.
-// FPHASE, dynamic phase shift, trim and standby are not modelled. The
+// FPHASE is modelled on CLKOS to CLKOS3. Dynamic phase shift, trim and
+// standby are not modelled. The
 // ENCLKO* inputs are ignored, because they act only when dynamic clock
 // enables are selected, which no instance here does.
 module EHXPLLL #(
@@ -255,11 +256,36 @@ module EHXPLLL #(
     end
   end
 
+  // Fine phase delays an output by FPHASE eighths of a VCO period. Outputs
+  // without fine phase follow the dividers directly, so edges that coincide
+  // stay in one time step.
+  logic fine_os;
+  logic fine_os2;
+  logic fine_os3;
+
+  if (CLKOS_FPHASE == 0) begin : g_os_coarse
+    assign fine_os = raw_os;
+  end else begin : g_os_fine
+    always @(raw_os) fine_os <= #(CLKOS_FPHASE * tick_period / 8.0) raw_os;
+  end
+
+  if (CLKOS2_FPHASE == 0) begin : g_os2_coarse
+    assign fine_os2 = raw_os2;
+  end else begin : g_os2_fine
+    always @(raw_os2) fine_os2 <= #(CLKOS2_FPHASE * tick_period / 8.0) raw_os2;
+  end
+
+  if (CLKOS3_FPHASE == 0) begin : g_os3_coarse
+    assign fine_os3 = raw_os3;
+  end else begin : g_os3_fine
+    always @(raw_os3) fine_os3 <= #(CLKOS3_FPHASE * tick_period / 8.0) raw_os3;
+  end
+
   // outputs
   assign CLKOP = raw_op && CLKOP_ENABLE == "ENABLED" && !RST;
-  assign CLKOS = raw_os && CLKOS_ENABLE == "ENABLED" && !RST;
-  assign CLKOS2 = raw_os2 && CLKOS2_ENABLE == "ENABLED" && !RST;
-  assign CLKOS3 = raw_os3 && CLKOS3_ENABLE == "ENABLED" && !RST;
+  assign CLKOS = fine_os && CLKOS_ENABLE == "ENABLED" && !RST;
+  assign CLKOS2 = fine_os2 && CLKOS2_ENABLE == "ENABLED" && !RST;
+  assign CLKOS3 = fine_os3 && CLKOS3_ENABLE == "ENABLED" && !RST;
   assign LOCK = locked;
   assign INTLOCK = locked;
   assign REFCLK = CLKI;
@@ -271,8 +297,8 @@ module EHXPLLL #(
                          STDBY, PLLWAKESYNC, ENCLKOP, ENCLKOS, ENCLKOS2, ENCLKOS3};
 
   initial begin
-    if (CLKOP_FPHASE != 0 || CLKOS_FPHASE != 0 || CLKOS2_FPHASE != 0 || CLKOS3_FPHASE != 0)
-      $display("EHXPLLL model %m: FPHASE is ignored");
+    if (CLKOP_FPHASE != 0)
+      $display("EHXPLLL model %m: FPHASE of CLKOP is ignored");
     if (CLKOP_DIV < 2 || CLKOS_DIV < 2 || CLKOS2_DIV < 2 || CLKOS3_DIV < 2)
       $fatal(1, "EHXPLLL model %m: output dividers below 2 are not modelled");
   end
@@ -448,7 +474,8 @@ endmodule
 
 // Two-bit output register, D0 on the high phase of SCLK
 module ODDRX1F #(
-  parameter GSR = "ENABLED"
+  parameter GSR = "ENABLED",
+  parameter real CLOCK_TO_PAD = 3.5
 ) (
   input  SCLK,
   input  RST,
@@ -477,7 +504,15 @@ module ODDRX1F #(
     end
   end
 
-  assign Q = q;
+  // Q follows the cell CLOCK_TO_PAD ns later, in two transport stages so
+  // that no stage holds two pending changes of a forwarded clock.
+  logic halfway;
+  logic pad;
+
+  always @(q) halfway <= #(CLOCK_TO_PAD / 2.0) q;
+  always @(halfway) pad <= #(CLOCK_TO_PAD / 2.0) halfway;
+
+  assign Q = pad;
 
   wire unused_gsr = (GSR == "ENABLED");
 
@@ -574,23 +609,35 @@ module IFS1P3JX #(parameter GSR = "ENABLED") (input PD, input D, input SP, input
   wire unused_gsr = (GSR == "ENABLED");
 endmodule
 
-module OFS1P3BX #(parameter GSR = "ENABLED") (input PD, input D, input SP, input SCLK, output logic Q);
-  always @(posedge SCLK or posedge PD) if (PD) Q <= 1'b1; else if (SP) Q <= D;
+module OFS1P3BX #(parameter GSR = "ENABLED", parameter real CLOCK_TO_PAD = 3.5)
+  (input PD, input D, input SP, input SCLK, output logic Q);
+  logic state;
+  always @(posedge SCLK or posedge PD) if (PD) state <= 1'b1; else if (SP) state <= D;
+  always @(state) Q <= #(CLOCK_TO_PAD) state;
   wire unused_gsr = (GSR == "ENABLED");
 endmodule
 
-module OFS1P3DX #(parameter GSR = "ENABLED") (input CD, input D, input SP, input SCLK, output logic Q);
-  always @(posedge SCLK or posedge CD) if (CD) Q <= 1'b0; else if (SP) Q <= D;
+module OFS1P3DX #(parameter GSR = "ENABLED", parameter real CLOCK_TO_PAD = 3.5)
+  (input CD, input D, input SP, input SCLK, output logic Q);
+  logic state;
+  always @(posedge SCLK or posedge CD) if (CD) state <= 1'b0; else if (SP) state <= D;
+  always @(state) Q <= #(CLOCK_TO_PAD) state;
   wire unused_gsr = (GSR == "ENABLED");
 endmodule
 
-module OFS1P3IX #(parameter GSR = "ENABLED") (input CD, input D, input SP, input SCLK, output logic Q);
-  always @(posedge SCLK) if (CD) Q <= 1'b0; else if (SP) Q <= D;
+module OFS1P3IX #(parameter GSR = "ENABLED", parameter real CLOCK_TO_PAD = 3.5)
+  (input CD, input D, input SP, input SCLK, output logic Q);
+  logic state;
+  always @(posedge SCLK) if (CD) state <= 1'b0; else if (SP) state <= D;
+  always @(state) Q <= #(CLOCK_TO_PAD) state;
   wire unused_gsr = (GSR == "ENABLED");
 endmodule
 
-module OFS1P3JX #(parameter GSR = "ENABLED") (input PD, input D, input SP, input SCLK, output logic Q);
-  always @(posedge SCLK) if (PD) Q <= 1'b1; else if (SP) Q <= D;
+module OFS1P3JX #(parameter GSR = "ENABLED", parameter real CLOCK_TO_PAD = 3.5)
+  (input PD, input D, input SP, input SCLK, output logic Q);
+  logic state;
+  always @(posedge SCLK) if (PD) state <= 1'b1; else if (SP) state <= D;
+  always @(state) Q <= #(CLOCK_TO_PAD) state;
   wire unused_gsr = (GSR == "ENABLED");
 endmodule
 
