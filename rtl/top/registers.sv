@@ -373,8 +373,15 @@ module registers (
   logic [15:0] port_resets = '0;
   /* verilator lint_on PROCASSINIT */
 
+  // counts only once clk_ctl is out of reset, when session_taken is valid
+  logic ctl_running;
+
+  always_ff @(posedge clk_ctl or posedge rst_ctl)
+    if (rst_ctl) ctl_running <= 1'b0;
+    else ctl_running <= 1'b1;
+
   always_ff @(posedge clk_ctl)
-    if (host_reset_active && !session_taken && !rst_ctl)
+    if (host_reset_active && !session_taken && ctl_running)
       port_resets <= port_resets == 16'hffff ? 16'd1 : port_resets + 16'd1;
 
   always_ff @(posedge clk_ctl or posedge rst_ctl)
@@ -385,7 +392,7 @@ module registers (
     end else begin
       free_count <= free_count + 16'd1;
       session_taken <= host_reset_active;
-      if (host_reset_active && !session_taken)
+      if (host_reset_active && !session_taken && ctl_running)
         host_session <= {port_resets == 16'hffff ? 16'd1 : port_resets + 16'd1, free_count};
     end
 
