@@ -365,36 +365,25 @@ module registers (
 
   // Session number for the host port: bits 31:16 count the port resets since
   // configuration and bits 15:0 come from a free-running counter. The value is
-  // fixed at the start of each port reset, long before the port leaves it.
-  // The reset count survives rst_ctl and starts from its configuration value.
-  logic [15:0] free_count;
-  logic session_taken;
+  // fixed on the first cycle of each port reset, long before the port leaves
+  // it. These flops start from their configuration values and take no reset,
+  // because the count must survive rst_ctl.
   /* verilator lint_off PROCASSINIT */
+  logic [15:0] free_count = '0;
   logic [15:0] port_resets = '0;
+  logic host_reset_seen = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
-  // counts only once clk_ctl is out of reset, when session_taken is valid
-  logic ctl_running;
+  wire [15:0] next_port_resets = port_resets == 16'hffff ? 16'd1 : port_resets + 16'd1;
 
-  always_ff @(posedge clk_ctl or posedge rst_ctl)
-    if (rst_ctl) ctl_running <= 1'b0;
-    else ctl_running <= 1'b1;
-
-  always_ff @(posedge clk_ctl)
-    if (host_reset_active && !session_taken && ctl_running)
-      port_resets <= port_resets == 16'hffff ? 16'd1 : port_resets + 16'd1;
-
-  always_ff @(posedge clk_ctl or posedge rst_ctl)
-    if (rst_ctl) begin
-      free_count <= '0;
-      session_taken <= 1'b0;
-      host_session <= '0;
-    end else begin
-      free_count <= free_count + 16'd1;
-      session_taken <= host_reset_active;
-      if (host_reset_active && !session_taken && ctl_running)
-        host_session <= {port_resets == 16'hffff ? 16'd1 : port_resets + 16'd1, free_count};
+  always_ff @(posedge clk_ctl) begin
+    free_count <= free_count + 16'd1;
+    host_reset_seen <= host_reset_active;
+    if (host_reset_active && !host_reset_seen) begin
+      port_resets <= next_port_resets;
+      host_session <= {next_port_resets, free_count};
     end
+  end
 
   // sticky events; an event in the cycle of a clear is kept
   wire [5:0] event_set = {
