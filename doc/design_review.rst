@@ -23,17 +23,17 @@ First review
      - ``clk_out`` edges meet ``clk_dp`` edges only on every second ``clk_dp`` edge, and a frame is an even 921,600 ``clk_dp`` cycles, so the ``CLKDIVF`` parity against frame sync is random per reset. Half of all restarts move every output by 3.62 ns (two bits per pair). A ``clk_dp`` to ``clk_out`` path launched on the other edge has 3.62 ns, not 7.23 ns.
      - critical
      - Edge-clock start-up at a fixed even ``clk_dp`` count after the first frame sync that follows a reset, with a parity check after start-up. Transfers into ``clk_out`` launch only on coinciding edges. Routed minimum and maximum delay plus skew reported at both grades.
-     - ``make tb-top-latency`` (twenty resets and relocks at random times, frame marker position against the frame-sync edge on both sides) and ``make output-selfcheck`` (thirty restarts of one side). Crossing delays from ``rtl/output/flow/crossing_report.py`` at grade 8 in runs/pnr-01-grade8.md and, out of context, at both grades in runs/output-ooc.md. A left-side variation of one bit seen at first came from rounding in the testbench's measurement.
+     - ``make tb-top-latency`` (twenty resets and relocks at random times, frame marker position against the frame-sync edge on both sides) and ``make output-selfcheck`` (thirty restarts of one side). Crossing delays from ``rtl/output/flow/crossing_report.py`` at grade 8 in runs/pnr-01-grade8.md and, out of context, at both grades in runs/output-ooc.md. It passes: the frame marker sits at the same bit on both sides after every start. A left-side variation of one bit seen at first came from rounding in the testbench's measurement.
    * - R2
      - On a reference loss ``clk_dp`` is reset but the grid fetch keeps its ownership state and playlist walk, so after release the mapper and the fetch disagree about ring contents. A memory reset alone, and a one-sided reset of any Gray-coded crossing, break the same way.
      - critical
      - Both ends of every crossing are reset together. The fetch finishes its burst in flight, clears its per-stream state and reports clear before ``clk_dp`` is released. No handshake waits on a stopped clock.
-     - ``make tb-top-resets`` (each domain reset alone in mid-traffic, an access in the first cycle after each reset, reference loss and return). ``make top-selfcheck`` covers the sequencer and supervisor with stand-ins. Reference loss at ten points across a frame is not written yet.
+     - ``make tb-top-resets`` (each domain reset alone in mid-traffic, an access in the first cycle after each reset, reference loss and return), which still fails and is listed in ``tests/known_misses.txt``. ``make top-selfcheck`` covers the sequencer and supervisor with stand-ins. Reference loss at ten points across a frame is not written yet.
    * - R3
      - The fetch and engine run ahead of playout by up to ten 512-point symbols, so a playlist base taken at the playout frame boundary is taken late and differently per stream.
      - major
      - The base is shadowed. One swap frame, the playing frame plus two, is latched for all streams, and every playlist walk is limited to less than one frame ahead of playout (see S3).
-     - ``make tb-top-swap``.
+     - ``make tb-top-swap``, which passes.
    * - R4
      - With a window of two, read(7) then write(8) of one register with the reply to 7 lost returns the written value when 7 is resent. A port reset loses the expected sequence number. A frame parsed before the previous one commits sees a stale sequence number.
      - major
@@ -73,7 +73,7 @@ First review
      - A frame-sync slip that realigns without a flush breaks the scheduler's forecast. A pulse 145 or more samples early makes the third of three aligned 2,048-point streams play unwritten words.
      - minor
      - A slip is handled exactly like a relock.
-     - ``make tb-top-framesync``, and the frame-timing testbench of ``make top-selfcheck``.
+     - ``make tb-top-framesync``, which passes, and the frame-timing testbench of ``make top-selfcheck``.
    * - R12
      - The first symbol after a start blends whatever the side buffer held, which differs from the model and shows as X in a four-state run.
      - minor

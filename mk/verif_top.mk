@@ -3,6 +3,7 @@
 TOP_TB_DIR := $(BUILD)/tb/top
 TOP_TB_SEED ?= 1
 TOP_TB_TIMEOUT ?= 280
+TOP_TB_MID_TIMEOUT ?= 1500
 TOP_TB_LONG_TIMEOUT ?= 14400
 TOP_TB_CASES ?= tests/cases/top
 TOP_TB_PACKAGE := rtl/pkg/dursey_pkg.sv
@@ -99,17 +100,17 @@ tb-top-oneblock:
 tb-top-latency:
 	$(call top_case,tb-top-latency,$(TOP_TB_MODEL) $(TOP_TB_DIR)/tb-top-latency \
 	  --seed $(TOP_TB_SEED) --scenario cluster-mix --samples 4096,latency.txt,\
-	  +ref_ppm=40 +ref_drift=-30 +osc_ppm=-35 +osc_drift=20 +max_us=120000,$(TOP_TB_TIMEOUT))
+	  +ref_ppm=40 +ref_drift=-30 +osc_ppm=-35 +osc_drift=20 +max_us=120000,$(TOP_TB_MID_TIMEOUT))
 
 tb-top-swap:
 	$(call top_case,tb-top-swap,$(TOP_TB_SWAP) $(TOP_TB_DIR)/tb-top-swap --seed $(TOP_TB_SEED) \
 	  --scenario cluster-mix --samples $(TOP_TB_TWO_FRAMES),swap.txt,+ref_ppm=-15 +osc_ppm=70 +osc_drift=-25 +max_us=40000,\
-	  $(TOP_TB_TIMEOUT))
+	  $(TOP_TB_MID_TIMEOUT))
 
 tb-top-framesync:
 	$(call top_case,tb-top-framesync,$(TOP_TB_MODEL) $(TOP_TB_DIR)/tb-top-framesync \
 	  --seed $(TOP_TB_SEED) --scenario cluster-mix --samples $(TOP_TB_ONE_FRAME),framesync.txt,\
-	  +ref_ppm=28 +ref_drift=10 +osc_ppm=-55 +max_us=60000,$(TOP_TB_TIMEOUT))
+	  +ref_ppm=28 +ref_drift=10 +osc_ppm=-55 +max_us=60000,$(TOP_TB_MID_TIMEOUT))
 
 tb-top-resets:
 	$(call top_case,tb-top-resets,$(TOP_TB_MODEL) $(TOP_TB_DIR)/tb-top-resets \

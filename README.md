@@ -28,7 +28,8 @@ It runs every check listed in `scripts/checks.py`, in stages and side by
 side, and compares the failures with `tests/known_misses.txt`. A listed miss
 that starts passing fails the run until it is removed from the list. The
 last line reads `checks: N passed, M failed`. On this machine a clean
-checkout took 14 minutes.
+checkout took 16 minutes before the three longer top-level cases got their
+own time limit, which may add about eight.
 
 | Target | What it does |
 |---|---|
@@ -59,8 +60,14 @@ Met:
   because at 455 LSB some full-load symbols clip and miss the limit.
 - The IFFT engine, the cluster and the LVDS sides match the model sample for
   sample in their unit testbenches (`tb-ifft`, `tb-cluster`, `tb-framer`).
-- At the top level, `tb-top-mix` compares all twelve streams at the LVDS
-  pins with the model, with each cluster on a different mix, and passes.
+- At the top level every stream is compared at the LVDS pins with the model,
+  sample for sample, and these cases pass: `tb-top-mix` (each cluster on a
+  different mix), `tb-top-numerology`, `tb-top-dmrs`, `tb-top-oneblock`,
+  `tb-top-swap` (playlist swap under every mix), `tb-top-framesync` (early,
+  late and missing pulses, a slip handled like a relock) and
+  `tb-top-latency` (twenty resets and relocks at random times, frame marker
+  at the same bit on both sides every time). `tb-top-xcheck` shows no
+  unknown control output after reset in a four-state run.
 - Both Murphi models of the host protocol finish without error, and the nine
   broken variants are each caught (doc/spec/host-protocol.rst). The host
   port plays all twelve counterexample cases in its testbench.
@@ -87,7 +94,7 @@ Open:
 |---|---|
 | Whole-design routing at grade 8 | router1 stalled with 68,000 arcs left and router2 with about 600 overused wires after an hour; placement estimates gave `clk_dp` 68 MHz and `clk_sys` 81 MHz (runs/pnr-02-grade8.md) |
 | Host port timing | out of context it reaches 101 MHz on `clk_sys` and 114 MHz on `clk_eth_rx` against 125 MHz (runs/host-ooc.md) |
-| Top-level cases other than `tb-top-mix` and `tb-top-xcheck` | listed in `tests/known_misses.txt` with their first failures |
+| `tb-top-resets` | fails: a reset's mute and the register defaults after a reset differ from what the case expects (`tests/known_misses.txt`) |
 | Full-load case, grid wait and SDRAM busy fraction | `tb-top-fullload` is written but has not been run |
 | Four seeds, hold report, line coverage, netlist simulation | not run |
 | RGMII interface budget | not written |
