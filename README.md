@@ -50,7 +50,7 @@ and pytest with pip where they are missing and fails if a tool is missing.
 
 ## Status
 
-The figures below come from commit `HEAD_PLACEHOLDER` and the runs named.
+The test figures below come from commit `5b27ee2`, the unit and place-and-route figures from the runs named.
 
 Met:
 
