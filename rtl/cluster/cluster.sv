@@ -24,6 +24,7 @@ module cluster
   input  logic                  frame_boundary,
   input  logic [2:0][31:0]      phase_increment,
   input  logic [2:0]            stream_enable,
+  input  logic [2:0]            stream_parked,
 
   output logic [2:0][11:0]      sample_i,
   output logic [2:0][11:0]      sample_q,
@@ -106,6 +107,7 @@ module cluster
   logic [2:0]            written;
   logic [2:0]            playing;
   logic [2:0]            playout_ready;
+  logic [2:0]            parked_idle;
   logic [2:0]            entry_valid;
   playout_params_t [2:0] entry_params;
   logic [2:0][14:0]      entry_start;
@@ -115,7 +117,7 @@ module cluster
   symbol_scheduler u_scheduler (
     .clk           (clk_dp),
     .rst           (rst_dp),
-    .stream_enable (stream_enable),
+    .stream_parked (stream_parked),
     .sample_ce     (sample_ce),
     .run           (run),
     .head_valid    (head_valid),
@@ -129,6 +131,7 @@ module cluster
     .primed        (primed),
     .playing       (playing),
     .playout_ready (playout_ready),
+    .parked_idle   (parked_idle),
     .entry_valid   (entry_valid),
     .entry_params  (entry_params),
     .entry_start   (entry_start),
@@ -180,6 +183,7 @@ module cluster
     .rd_data         (read_data),
     .playing         (playing),
     .playout_ready   (playout_ready),
+    .parked_idle     (parked_idle),
     .sample_i        (sample_i),
     .sample_q        (sample_q),
     .frame_error     (frame_error),

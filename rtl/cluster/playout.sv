@@ -35,6 +35,7 @@ module playout
 
   output logic [2:0]             playing,
   output logic [2:0]             playout_ready,
+  input  logic [2:0]             parked_idle,
 
   output logic [2:0][11:0]       sample_i,
   output logic [2:0][11:0]       sample_q,
@@ -185,6 +186,7 @@ module playout
     logic        symbol_ready;
     logic        at_end;
     logic        begin_symbol;
+    logic        resting;
 
     assign symbol_ready = ~pending[5] & |pending[4:0];
     assign at_end = mode == PLAY_NONE || (mode == PLAY_BODY && phase_last);
@@ -222,7 +224,7 @@ module playout
                                               : (ce_d2 || !running) && mode == PLAY_NONE && match_idle);
 
     assign playing[t] = mode != PLAY_NONE;
-    assign playout_ready[t] = ~stream_enable[t] | playing[t];
+    assign playout_ready[t] = resting | playing[t];
     assign rd_addr[t] = addr;
 
     always_ff @(posedge clk or posedge rst)
@@ -311,6 +313,16 @@ module playout
         cur_slot <= entry_slot[t];
       end
 
+    // A stream rests from when its walk is parked and nothing of it is left
+    // until its next symbol begins, and it is not judged while it rests.
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        resting <= 1'b0;
+      else if (begin_symbol)
+        resting <= 1'b0;
+      else if (parked_idle[t] && !entry_valid[t] && !next_valid && mode == PLAY_NONE)
+        resting <= 1'b1;
+
     // written symbols, and one-cycle underrun and frame-length events
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
@@ -330,22 +342,27 @@ module playout
             skip <= ~symbol_ready;
             use_suffix <= prev_played;
             prev_played <= symbol_ready;
-            if (stream_enable[t] && !symbol_ready)
+            if (!symbol_ready)
               underrun[t] <= 1'b1;
           end
+          // A resting stream counts as at a frame end, so that it can start
+          // again on a frame boundary.
           if (mode == PLAY_NONE) begin
             prev_played <= 1'b0;
-            prev_frame_end <= 1'b0;
-            if (stream_enable[t])
+            prev_frame_end <= resting;
+            if (!resting)
               underrun[t] <= 1'b1;
           end
           if (mode == PLAY_BODY && phase_last)
             prev_frame_end <= cur_frame_end;
-          if (frame_boundary && stream_enable[t] && !(first && prev_frame_end))
+          if (frame_boundary && !resting && !(first && prev_frame_end))
             frame_error[t] <= 1'b1;
+          // a stream listed again that misses its first frame boundary
+          if (frame_boundary && resting && !parked_idle[t])
+            underrun[t] <= 1'b1;
           // Phases count from launch, so a launch off a subframe start
           // puts every symbol of the stream on the wrong phase.
-          if (launch && launch_offset && stream_enable[t])
+          if (launch && launch_offset && !resting)
             frame_error[t] <= 1'b1;
         end
       end

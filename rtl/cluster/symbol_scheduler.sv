@@ -13,7 +13,7 @@ module symbol_scheduler
   input  logic                   clk,
   input  logic                   rst,
 
-  input  logic [2:0]             stream_enable,
+  input  logic [2:0]             stream_parked,
   input  logic                   sample_ce,
   input  logic                   run,
 
@@ -30,6 +30,7 @@ module symbol_scheduler
   output logic                   primed,
   input  logic [2:0]             playing,
   input  logic [2:0]             playout_ready,
+  output logic [2:0]             parked_idle,
 
   output logic [2:0]             entry_valid,
   output playout_params_t [2:0]  entry_params,
@@ -49,6 +50,7 @@ module symbol_scheduler
   localparam int STEP_PHASE = (3 - (FORECAST + 1) % 3) % 3;
   localparam logic [9:0] LEAD_COUNT = 10'(LEAD);
   localparam logic [14:0] LAST_POSITION = 15'(SUBFRAME_SAMPLES - 1);
+  localparam logic [3:0] LAST_SUBFRAME = 4'(FRAME_SAMPLES / SUBFRAME_SAMPLES - 1);
   localparam int ENTRY_BITS = 2 + 8 + 8 + 16 + 1 + 16 + 1;
 
   localparam logic [1:0] WALK_NONE = 2'd0;
@@ -91,16 +93,26 @@ module symbol_scheduler
     else
       tick_running <= (running | launch) & tick_next;
 
+  // The frame start is counted from launch, which falls on a frame boundary.
+  logic [3:0] forecast_subframe;
+  logic       forecast_frame_start;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       running <= 1'b0;
       forecast_position <= 15'(LEAD);
+      forecast_subframe <= 4'd0;
+      forecast_frame_start <= 1'b0;
     end else begin
       if (launch)
         running <= 1'b1;
-      if (forecast_step)
+      if (forecast_step) begin
         forecast_position <= forecast_position == LAST_POSITION ? 15'd0
                            : forecast_position + 15'd1;
+        forecast_frame_start <= forecast_position == LAST_POSITION && forecast_subframe == LAST_SUBFRAME;
+        if (forecast_position == LAST_POSITION)
+          forecast_subframe <= forecast_subframe == LAST_SUBFRAME ? 4'd0 : forecast_subframe + 4'd1;
+      end
     end
 
   logic [2:0] admit;
@@ -213,11 +225,13 @@ module symbol_scheduler
     assign room_fits = size_bit(fits_sizes(room[12:9]), head_params[t].size);
     assign queue_full = write_pointer[3:0] == read_pointer[3:0]
                         && write_pointer[4] != read_pointer[4];
-    assign open = stream_enable[t] & ~queue_full;
+    // A parked stream is still admitted, so that the grids fetched before its
+    // walk parked all play.
+    assign open = ~queue_full;
     assign launch_blocks = 4'((room + 13'(credit)) >> 9);
     assign fits_by_size_next[t] = open ? fits_sizes(blocks_next) : 3'b000;
     assign launch_fits_by_size_next[t] = open ? fits_sizes(launch_blocks) : 3'b000;
-    assign stream_full[t] = ~stream_enable[t] | ~|room[12:9] | (head_valid[t] & ~room_fits);
+    assign stream_full[t] = parked_idle[t] | ~|room[12:9] | (head_valid[t] & ~room_fits);
 
     // playout queue, without the fault bits, which are reported on admission
     logic [ENTRY_BITS-1:0] entry_memory [0:15];
@@ -270,19 +284,48 @@ module symbol_scheduler
     logic [9:0]  walk_shape;
     logic        walk_waiting;
     logic        walk_step;
+    logic        walk_take;
     logic        walk_credit;
+    logic        hold;
 
     assign walk_shape = shape_memory[walk_pointer[3:0]];
     assign walk_waiting = walk_pointer != write_pointer;
     assign walk_step = running ? step_tick
-                     : stream_enable[t] && prewalk != LEAD_COUNT
-                       && (walk_mode != WALK_NONE || walk_waiting);
+                     : prewalk != LEAD_COUNT && (walk_mode != WALK_NONE || walk_waiting);
+    assign walk_take = walk_mode == WALK_NONE && walk_waiting && (~hold | forecast_frame_start);
     assign walk_credit = walk_step && walk_mode == WALK_BODY;
-    assign walk_settled[t] = ~stream_enable[t] | prewalk == LEAD_COUNT;
+    assign walk_settled[t] = parked_idle[t] | prewalk == LEAD_COUNT;
 
     always_ff @(posedge clk)
-      if (walk_step && walk_mode == WALK_NONE && walk_waiting)
+      if (walk_step && walk_take)
         start_memory[walk_pointer[3:0]] <= running ? forecast_position : 15'(prewalk);
+
+    // parked with nothing left
+    // The level has to hold for 255 cycles first, because the last grids
+    // fetched before the walk parked may still be on their way to the head.
+    logic       idle_now;
+    logic [7:0] idle_count;
+
+    assign idle_now = stream_parked[t] && !head_valid[t] && !walk_waiting && walk_mode == WALK_NONE;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        idle_count <= 8'd0;
+        parked_idle[t] <= 1'b0;
+      end else begin
+        idle_count <= !idle_now ? 8'd0 : idle_count + 8'(~&idle_count);
+        parked_idle[t] <= idle_now && &idle_count;
+      end
+
+    // A stream that starts again after it was parked holds its first symbol
+    // for the next frame start, so it plays in step with the others.
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        hold <= 1'b0;
+      else if (!running || (walk_step && walk_take))
+        hold <= 1'b0;
+      else if (parked_idle[t])
+        hold <= 1'b1;
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
@@ -296,7 +339,7 @@ module symbol_scheduler
           prewalk <= prewalk + 10'd1;
         case (walk_mode)
           WALK_NONE:
-            if (walk_waiting) begin
+            if (walk_take) begin
               walk_mode <= WALK_PREFIX;
               walk_left <= 11'(walk_shape[7:0]) - 11'd1;
               walk_size <= walk_shape[9:8];

@@ -54,7 +54,8 @@ module grid_fetch #(
   output logic [15:0] worst_wait,
   output logic [15:0] row_crossings,
   output logic [7:0]  swap_frame,
-  output logic        swap_pending
+  output logic        swap_pending,
+  output logic [11:0] walks_parked
 );
 
   localparam int STREAMS = 12;
@@ -1150,6 +1151,21 @@ module grid_fetch #(
         end
         if (selected && mark_next) next_marked[s] <= 1'b1;
       end
+    end
+  end
+
+  // Parked after the table read, listed once it reads a slot. The value holds
+  // while a walk re-reads its table at a swap, and a flush clears it, because
+  // no walk is known to be parked before its first table read.
+  always_ff @(posedge clk_sys or posedge rst_sys) begin
+    if (rst_sys) begin
+      walks_parked <= '0;
+    end else if (clear_streams) begin
+      walks_parked <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++)
+        if (exec_select[s] && set_phase && new_phase == P_PARKED) walks_parked[s] <= 1'b1;
+        else if (exec_select[s] && set_phase && new_phase == P_SLOT) walks_parked[s] <= 1'b0;
     end
   end
 

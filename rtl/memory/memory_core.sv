@@ -62,7 +62,8 @@ module memory_core #(
   output logic [31:0] busy_cycles,
   output logic [31:0] window_cycles,
   output logic [7:0]  swap_frame,
-  output logic        swap_pending
+  output logic        swap_pending,
+  output logic [11:0] walks_parked
 );
 
   logic        fetch_valid;
@@ -119,7 +120,7 @@ module memory_core #(
     .ring_wr_en, .ring_wr_stream, .ring_wr_addr, .ring_wr_data,
     .desc_wr_en, .desc_wr_stream, .desc_wr_addr, .desc_wr_data,
     .grids_written_gray, .grids_released_gray,
-    .worst_wait, .row_crossings, .swap_frame, .swap_pending
+    .worst_wait, .row_crossings, .swap_frame, .swap_pending, .walks_parked
   );
 
   // channel load

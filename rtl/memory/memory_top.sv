@@ -74,7 +74,8 @@ module memory_top #(
   output logic [31:0] busy_cycles,
   output logic [31:0] window_cycles,
   output logic [7:0]  swap_frame,
-  output logic        swap_pending
+  output logic        swap_pending,
+  output logic [11:0] walks_parked
 );
 
   logic        cmd_cke;

@@ -214,6 +214,7 @@ module dursey_top #(
   logic [CLUSTERS-1:0][2:0][11:0] cluster_i;
   logic [CLUSTERS-1:0][2:0][11:0] cluster_q;
   logic [CLUSTERS-1:0][2:0][7:0] cluster_status;
+  logic [STREAMS-1:0] walks_parked;
 
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
     // Each cluster gets its own copy of the frame timing, registered from the
@@ -256,6 +257,17 @@ module dursey_top #(
         cluster_stream_enable <= stream_enable_early[3*c +: 3];
       end
 
+    // A walk changes between parked and listed only at a table read, and the
+    // cluster acts on the level only after it has held for its settle count,
+    // so two flops per stream are enough. The flops are confined to the
+    // cluster's quadrant with the other copies.
+    logic [2:0] cluster_stream_parked;
+
+    cdc_sync #(.WIDTH(3)) cluster_parked_sync (
+      .clk(clk_dp), .rst(rst_dp), .level_in(walks_parked[3*c +: 3]),
+      .level_out(cluster_stream_parked)
+    );
+
     ring_port_pipe ports (
       .clk(clk_sys), .rst(rst_ring),
       .ring_wr_en_in(fetch_ring_wr_en[c]), .ring_wr_stream_in(fetch_ring_wr_stream[c]),
@@ -280,6 +292,7 @@ module dursey_top #(
       .sample_ce(cluster_sample_ce), .run(cluster_run), .subframe_pos(cluster_subframe_pos),
       .frame_boundary(cluster_frame_boundary),
       .phase_increment(cluster_phase_increment), .stream_enable(cluster_stream_enable),
+      .stream_parked(cluster_stream_parked),
       .sample_i(cluster_i[c]), .sample_q(cluster_q[c]),
       .primed(cluster_primed[c]), .status(cluster_status[c])
     );
@@ -331,7 +344,7 @@ module dursey_top #(
     .desc_wr_addr(fetch_desc_wr_addr), .desc_wr_data(fetch_desc_wr_data),
     .grids_written_gray(fetch_grids_written_gray), .grids_released_gray,
     .stats_clear, .init_done, .worst_wait, .row_crossings, .busy_cycles, .window_cycles, .swap_frame,
-    .swap_pending
+    .swap_pending, .walks_parked
   );
 
   // LVDS sides

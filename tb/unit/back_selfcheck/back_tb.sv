@@ -195,6 +195,7 @@ module back_tb;
   logic                  primed;
   logic [2:0]            playing;
   logic [2:0]            playout_ready;
+  logic [2:0]            parked_idle;
   logic [2:0]            entry_valid;
   playout_params_t [2:0] entry_params;
   logic [2:0][14:0]      entry_start;
@@ -213,7 +214,7 @@ module back_tb;
   symbol_scheduler u_scheduler (
     .clk           (clk),
     .rst           (rst),
-    .stream_enable (enable_setting),
+    .stream_parked (~enable_setting),
     .sample_ce     (sample_ce),
     .run           (run),
     .head_valid    (head_valid),
@@ -227,6 +228,7 @@ module back_tb;
     .primed        (primed),
     .playing       (playing),
     .playout_ready (playout_ready),
+    .parked_idle   (parked_idle),
     .entry_valid   (entry_valid),
     .entry_params  (entry_params),
     .entry_start   (entry_start),
@@ -269,6 +271,7 @@ module back_tb;
     .rd_data           (rd_data),
     .playing           (playing),
     .playout_ready     (playout_ready),
+    .parked_idle       (parked_idle),
     .sample_i          (sample_i),
     .sample_q          (sample_q),
     .frame_error       (frame_error),

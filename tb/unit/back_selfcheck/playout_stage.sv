@@ -28,6 +28,7 @@ module playout_stage
 
   output logic [2:0]            playing,
   output logic [2:0]            playout_ready,
+  input  logic [2:0]            parked_idle,
   output logic [2:0][11:0]      sample_i,
   output logic [2:0][11:0]      sample_q,
   output logic [2:0]            frame_error,
@@ -73,6 +74,7 @@ module playout_stage
     .rd_data         (read_data),
     .playing         (playing),
     .playout_ready   (playout_ready),
+    .parked_idle     (parked_idle),
     .sample_i        (sample_i),
     .sample_q        (sample_q),
     .frame_error     (frame_error),

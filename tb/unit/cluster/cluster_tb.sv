@@ -40,6 +40,7 @@ module cluster_tb;
   logic frame_boundary = 1'b0;
   logic [2:0][31:0] phase_increment = '0;
   logic [2:0] stream_enable = 3'b111;
+  logic [2:0] stream_parked = 3'b000;
 
   logic [2:0][11:0] sample_i;
   logic [2:0][11:0] sample_q;
@@ -51,7 +52,7 @@ module cluster_tb;
     .ring_wr_en, .ring_wr_stream, .ring_wr_addr, .ring_wr_data,
     .desc_wr_en, .desc_wr_stream, .desc_wr_addr, .desc_wr_data,
     .grids_written_gray, .grids_released_gray,
-    .sample_ce, .run, .subframe_pos, .frame_boundary, .phase_increment, .stream_enable,
+    .sample_ce, .run, .subframe_pos, .frame_boundary, .phase_increment, .stream_enable, .stream_parked,
     .sample_i, .sample_q, .primed, .status
   );
 

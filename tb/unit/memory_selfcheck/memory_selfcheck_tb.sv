@@ -101,6 +101,7 @@ module memory_selfcheck_tb #(parameter int SLOT_BITS = 2);
   logic [31:0] window_cycles;
   logic [7:0] swap_frame;
   logic swap_pending;
+  logic [11:0] walks_parked;
 
   memory_top #(.SLOT_BITS(SLOT_BITS)) dut (.*);
 

@@ -20,6 +20,7 @@ module cluster (
   input  logic             frame_boundary,
   input  logic [2:0][31:0] phase_increment,
   input  logic [2:0]       stream_enable,
+  input  logic [2:0]       stream_parked,
   output logic [2:0][11:0] sample_i,
   output logic [2:0][11:0] sample_q,
   output logic             primed,
@@ -47,7 +48,8 @@ module cluster (
       if (sample_ce && run) begin
         sample_i <= {3{subframe_pos[11:0] ^ {9'd0, subframe_pos[14:12]} ^ checksum[11:0]}}
                     ^ {phase_increment[2][31:20], phase_increment[1][31:20], phase_increment[0][31:20]};
-        sample_q <= {{11'd0, stream_enable[2]}, {11'd0, stream_enable[1]}, {11'd0, stream_enable[0]}}
+        sample_q <= {{11'd0, stream_enable[2] ^ stream_parked[2]}, {11'd0, stream_enable[1] ^ stream_parked[1]},
+                     {11'd0, stream_enable[0] ^ stream_parked[0]}}
                     ^ {3{11'd0, frame_boundary}};
       end
     end

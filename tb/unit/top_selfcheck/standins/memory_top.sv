@@ -64,12 +64,15 @@ module memory_top #(
   output logic [31:0]           busy_cycles,
   output logic [31:0]           window_cycles,
   output logic [7:0]            swap_frame,
-  output logic                  swap_pending
+  output logic                  swap_pending,
+  output logic [11:0]           walks_parked
 );
 
   logic [31:0] count;
   logic [63:0] captured;
   logic [26:0] base;
+
+  assign walks_parked = '0;
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
