@@ -108,6 +108,8 @@ module cluster
   logic [2:0]            playing;
   logic [2:0]            playout_ready;
   logic [2:0]            parked_idle;
+  logic [2:0]            start_held;
+  logic                  frame_ahead;
   logic [2:0]            entry_valid;
   playout_params_t [2:0] entry_params;
   logic [2:0][14:0]      entry_start;
@@ -132,6 +134,8 @@ module cluster
     .playing       (playing),
     .playout_ready (playout_ready),
     .parked_idle   (parked_idle),
+    .start_held    (start_held),
+    .frame_ahead   (frame_ahead),
     .entry_valid   (entry_valid),
     .entry_params  (entry_params),
     .entry_start   (entry_start),
@@ -184,6 +188,8 @@ module cluster
     .playing         (playing),
     .playout_ready   (playout_ready),
     .parked_idle     (parked_idle),
+    .start_held      (start_held),
+    .frame_ahead     (frame_ahead),
     .sample_i        (sample_i),
     .sample_q        (sample_q),
     .frame_error     (frame_error),

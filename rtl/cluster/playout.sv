@@ -36,6 +36,8 @@ module playout
   output logic [2:0]             playing,
   output logic [2:0]             playout_ready,
   input  logic [2:0]             parked_idle,
+  output logic [2:0]             start_held,
+  output logic                   frame_ahead,
 
   output logic [2:0][11:0]       sample_i,
   output logic [2:0][11:0]       sample_q,
@@ -45,6 +47,7 @@ module playout
 );
 
   localparam logic [14:0] LAST_POSITION = 15'(SUBFRAME_SAMPLES - 1);
+  localparam logic [3:0] LAST_SUBFRAME = 4'(FRAME_SAMPLES / SUBFRAME_SAMPLES - 1);
 
   localparam logic [1:0] PLAY_NONE = 2'd0;
   localparam logic [1:0] PLAY_PREFIX = 2'd1;
@@ -84,6 +87,25 @@ module playout
     end else if (tick) begin
       position <= position_next;
       position_next <= position_next == LAST_POSITION ? 15'd0 : position_next + 15'd1;
+    end
+
+  // frame start of the scheduler's forecast walker
+  // The walker steps two cycles after each tick and runs WALK_LEAD samples
+  // ahead, so frame_ahead is set on the tick of the sample WALK_LEAD before
+  // a frame start. WALK_LEAD must follow the scheduler's LEAD.
+  localparam int WALK_LEAD = (IFFT_LATENCY + 2) / 3;
+  localparam logic [14:0] AHEAD_POSITION = 15'(SUBFRAME_SAMPLES - WALK_LEAD);
+
+  logic [3:0] subframe;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      subframe <= 4'd0;
+      frame_ahead <= 1'b0;
+    end else if (tick) begin
+      if (position == LAST_POSITION)
+        subframe <= subframe == LAST_SUBFRAME ? 4'd0 : subframe + 4'd1;
+      frame_ahead <= position == AHEAD_POSITION && subframe == LAST_SUBFRAME;
     end
 
   // rotation factor engine
@@ -225,6 +247,7 @@ module playout
 
     assign playing[t] = mode != PLAY_NONE;
     assign playout_ready[t] = resting | playing[t];
+    assign start_held[t] = resting & ~next_valid & ~entry_valid[t];
     assign rd_addr[t] = addr;
 
     always_ff @(posedge clk or posedge rst)

@@ -31,6 +31,8 @@ module symbol_scheduler
   input  logic [2:0]             playing,
   input  logic [2:0]             playout_ready,
   output logic [2:0]             parked_idle,
+  input  logic [2:0]             start_held,
+  input  logic                   frame_ahead,
 
   output logic [2:0]             entry_valid,
   output playout_params_t [2:0]  entry_params,
@@ -50,7 +52,6 @@ module symbol_scheduler
   localparam int STEP_PHASE = (3 - (FORECAST + 1) % 3) % 3;
   localparam logic [9:0] LEAD_COUNT = 10'(LEAD);
   localparam logic [14:0] LAST_POSITION = 15'(SUBFRAME_SAMPLES - 1);
-  localparam logic [3:0] LAST_SUBFRAME = 4'(FRAME_SAMPLES / SUBFRAME_SAMPLES - 1);
   localparam int ENTRY_BITS = 2 + 8 + 8 + 16 + 1 + 16 + 1;
 
   localparam logic [1:0] WALK_NONE = 2'd0;
@@ -93,26 +94,16 @@ module symbol_scheduler
     else
       tick_running <= (running | launch) & tick_next;
 
-  // The frame start is counted from launch, which falls on a frame boundary.
-  logic [3:0] forecast_subframe;
-  logic       forecast_frame_start;
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       running <= 1'b0;
       forecast_position <= 15'(LEAD);
-      forecast_subframe <= 4'd0;
-      forecast_frame_start <= 1'b0;
     end else begin
       if (launch)
         running <= 1'b1;
-      if (forecast_step) begin
+      if (forecast_step)
         forecast_position <= forecast_position == LAST_POSITION ? 15'd0
                            : forecast_position + 15'd1;
-        forecast_frame_start <= forecast_position == LAST_POSITION && forecast_subframe == LAST_SUBFRAME;
-        if (forecast_position == LAST_POSITION)
-          forecast_subframe <= forecast_subframe == LAST_SUBFRAME ? 4'd0 : forecast_subframe + 4'd1;
-      end
     end
 
   logic [2:0] admit;
@@ -286,13 +277,15 @@ module symbol_scheduler
     logic        walk_step;
     logic        walk_take;
     logic        walk_credit;
-    logic        hold;
 
     assign walk_shape = shape_memory[walk_pointer[3:0]];
     assign walk_waiting = walk_pointer != write_pointer;
     assign walk_step = running ? step_tick
                      : prewalk != LEAD_COUNT && (walk_mode != WALK_NONE || walk_waiting);
-    assign walk_take = walk_mode == WALK_NONE && walk_waiting && (~hold | forecast_frame_start);
+    // A stream that starts again after it was parked takes its first symbol
+    // only on the forecast step of a frame start, so it plays in step.
+    assign walk_take = walk_mode == WALK_NONE && walk_waiting
+                       && (!running || !start_held[t] || frame_ahead);
     assign walk_credit = walk_step && walk_mode == WALK_BODY;
     assign walk_settled[t] = parked_idle[t] | prewalk == LEAD_COUNT;
 
@@ -300,32 +293,9 @@ module symbol_scheduler
       if (walk_step && walk_take)
         start_memory[walk_pointer[3:0]] <= running ? forecast_position : 15'(prewalk);
 
-    // parked with nothing left
-    // The level has to hold for 255 cycles first, because the last grids
-    // fetched before the walk parked may still be on their way to the head.
-    logic       idle_now;
-    logic [7:0] idle_count;
-
-    assign idle_now = stream_parked[t] && !head_valid[t] && !walk_waiting && walk_mode == WALK_NONE;
-
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        idle_count <= 8'd0;
-        parked_idle[t] <= 1'b0;
-      end else begin
-        idle_count <= !idle_now ? 8'd0 : idle_count + 8'(~&idle_count);
-        parked_idle[t] <= idle_now && &idle_count;
-      end
-
-    // A stream that starts again after it was parked holds its first symbol
-    // for the next frame start, so it plays in step with the others.
-    always_ff @(posedge clk or posedge rst)
-      if (rst)
-        hold <= 1'b0;
-      else if (!running || (walk_step && walk_take))
-        hold <= 1'b0;
-      else if (parked_idle[t])
-        hold <= 1'b1;
+    // parked with nothing left for the walker
+    assign parked_idle[t] = stream_parked[t] && !head_valid[t] && !walk_waiting
+                            && walk_mode == WALK_NONE;
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin

@@ -1156,16 +1156,42 @@ module grid_fetch #(
 
   // Parked after the table read, listed once it reads a slot. The value holds
   // while a walk re-reads its table at a swap, and a flush clears it, because
-  // no walk is known to be parked before its first table read.
+  // no walk is known to be parked before its first table read. A park is
+  // exported only after two to four microseconds (two wraps of park_timer), by
+  // when the cluster has the head of every grid written before it, so the
+  // cluster never takes a parked stream for drained while a grid is on its
+  // way. Listing is exported at once.
+  logic [STREAMS-1:0] parked;
+  logic [STREAMS-1:0] park_armed;
+  logic [7:0] park_timer;
+
   always_ff @(posedge clk_sys or posedge rst_sys) begin
     if (rst_sys) begin
-      walks_parked <= '0;
+      parked <= '0;
     end else if (clear_streams) begin
-      walks_parked <= '0;
+      parked <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++)
-        if (exec_select[s] && set_phase && new_phase == P_PARKED) walks_parked[s] <= 1'b1;
-        else if (exec_select[s] && set_phase && new_phase == P_SLOT) walks_parked[s] <= 1'b0;
+        if (exec_select[s] && set_phase && new_phase == P_PARKED) parked[s] <= 1'b1;
+        else if (exec_select[s] && set_phase && new_phase == P_SLOT) parked[s] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_sys or posedge rst_sys) begin
+    if (rst_sys) begin
+      park_timer <= '0;
+      park_armed <= '0;
+      walks_parked <= '0;
+    end else begin
+      park_timer <= park_timer + 8'd1;
+      for (int s = 0; s < STREAMS; s++)
+        if (!parked[s]) begin
+          park_armed[s] <= 1'b0;
+          walks_parked[s] <= 1'b0;
+        end else if (park_timer == 8'd0) begin
+          park_armed[s] <= 1'b1;
+          walks_parked[s] <= park_armed[s];
+        end
     end
   end
 

@@ -196,6 +196,8 @@ module back_tb;
   logic [2:0]            playing;
   logic [2:0]            playout_ready;
   logic [2:0]            parked_idle;
+  logic [2:0]            start_held;
+  logic                  frame_ahead;
   logic [2:0]            entry_valid;
   playout_params_t [2:0] entry_params;
   logic [2:0][14:0]      entry_start;
@@ -229,6 +231,8 @@ module back_tb;
     .playing       (playing),
     .playout_ready (playout_ready),
     .parked_idle   (parked_idle),
+    .start_held    (start_held),
+    .frame_ahead   (frame_ahead),
     .entry_valid   (entry_valid),
     .entry_params  (entry_params),
     .entry_start   (entry_start),
@@ -272,6 +276,8 @@ module back_tb;
     .playing           (playing),
     .playout_ready     (playout_ready),
     .parked_idle       (parked_idle),
+    .start_held        (start_held),
+    .frame_ahead       (frame_ahead),
     .sample_i          (sample_i),
     .sample_q          (sample_q),
     .frame_error       (frame_error),

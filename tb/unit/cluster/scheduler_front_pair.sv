@@ -23,6 +23,8 @@ module scheduler_front_pair
   input  logic [2:0]            playing,
   input  logic [2:0]            playout_ready,
   output logic [2:0]            parked_idle,
+  input  logic [2:0]            start_held,
+  input  logic                  frame_ahead,
   input  logic [2:0]            entry_pop,
   output logic                  launch,
   output logic                  running,
