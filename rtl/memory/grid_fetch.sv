@@ -379,20 +379,14 @@ module grid_fetch #(
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
         logic slot_ok;
-        logic frame_ok;
         logic behind_swap;
         slot_ok = cluster_slot_ok[s / 3];
-        // A walk may not start a symbol more than one frame ahead of playout. Its
-        // frame can reach playout + 2 but never pass it, so one compare is enough.
-        // The compare is registered in frame_open, a cycle after the walk's frame
-        // moves, which the read step's second look at the flag still covers.
-        frame_ok = frame_open[s];
         behind_swap = swap_pending && walk_base[s] != current_base;
         case (phase[s])
           P_TABLE: eligible[s] <= run_enable;
-          P_SLOT: eligible[s] <= run_enable && frame_ok && !(behind_swap && at_swap_frame[s])
+          P_SLOT: eligible[s] <= run_enable && !(behind_swap && at_swap_frame[s])
                                  && base_seen == current_base;
-          P_HEAD: eligible[s] <= run_enable && room[s] && frame_ok && slot_ok;
+          P_HEAD: eligible[s] <= run_enable && room[s] && slot_ok;
           P_BODY: eligible[s] <= run_enable && slot_ok;
           default: eligible[s] <= 1'b0;
         endcase
@@ -650,6 +644,7 @@ module grid_fetch #(
   walk_context_t ctx;
   phase_t r_phase;
   logic [7:0] r_frame;
+  logic r_frame_open;
   logic r_on_current;
   logic r_counters_valid;
   logic [13:0] r_queued;
@@ -671,6 +666,7 @@ module grid_fetch #(
       ctx <= context_mem[op_stream];
       r_phase <= phase[op_stream];
       r_frame <= walk_frame[op_stream];
+      r_frame_open <= frame_open[op_stream];
       r_on_current <= op_base_index == current_base;
       r_counters_valid <= counters_valid[op_stream];
       r_queued <= queued_samples[op_stream];
@@ -808,7 +804,10 @@ module grid_fetch #(
       q_record_start <= ctx.record_addr - 24'(ctx.record_issued);
       q_slot_wrap <= ctx.slot_index == ctx.slot_last;
       q_slot_plus1 <= ctx.slot_index + 16'd1;
-      q_frame_after <= r_frame + 8'(ctx.slot_eof);
+      // A walk's frame stops at playout + 2, so a stream whose frames are short
+      // keeps fetching with its frame held there. A stream with exact frames is
+      // never that far ahead, so its frame always moves at its end-of-frame slot.
+      q_frame_after <= r_frame + 8'(ctx.slot_eof && r_frame_open);
 
       p_start <= r_carried ? ctx.carried_start : r_wait_start;
       p_table_addr <= r_table_base + 24'({op_stream, 1'b0});
@@ -1030,9 +1029,9 @@ module grid_fetch #(
   // ---------------------------------------------------------------------------
   // per-stream registers
 
-  // A stream wants a grid while its ring takes one, its walk is active and within
-  // the frame limit. The flag is registered from registered terms, so room lags by
-  // one cycle and the other two by two. A fresh wait therefore takes the time of
+  // A stream wants a grid while its ring takes one and its walk is active. The
+  // flag is registered from registered terms, so room lags by one cycle and the
+  // walk's phase by two. A fresh wait therefore takes the time of
   // the cycle before, which is when room was first seen. A wait ends as soon as the
   // stream stops wanting, which undoes a start on a stale term.
   logic [STREAMS-1:0] wants_grid;
@@ -1048,7 +1047,7 @@ module grid_fetch #(
         frame_open[s] <= walk_frame[s] != frame_limit;
         walk_active[s] <= phase[s] != P_IDLE && phase[s] != P_PARKED;
       end
-      wants_grid <= {STREAMS{run_enable}} & room & frame_open & walk_active;
+      wants_grid <= {STREAMS{run_enable}} & room & walk_active;
     end
   end
 
