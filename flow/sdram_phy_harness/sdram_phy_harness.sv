@@ -81,7 +81,7 @@ module sdram_phy_harness (
     .sdram_b_clk, .sdram_b_cke, .sdram_b_cs_n, .sdram_b_ras_n, .sdram_b_cas_n, .sdram_b_we_n,
     .sdram_b_ba, .sdram_b_addr, .sdram_b_dqm, .sdram_b_dq,
     .host_wr_valid(chain[0]), .host_wr_ready, .host_wr_addr(chain[24:1]), .host_wr_data(chain[88:25]),
-    .host_wr_last(chain[89]), .host_rd_valid(chain[90]), .host_rd_ready, .host_rd_addr(chain[114:91]),
+    .host_wr_last(chain[89]), .write_hold(1'b0), .write_held(), .host_rd_valid(chain[90]), .host_rd_ready, .host_rd_addr(chain[114:91]),
     .host_rd_len(chain[122:115]), .host_rd_data_valid, .host_rd_data, .host_rd_data_last,
     .replay_enable(chain[123]), .playlist_base(chain[150:124]), .base_update(chain[151]),
     .playing_frame_gray(chain[159:152]), .dp_flush(chain[160]), .dp_flush_done,

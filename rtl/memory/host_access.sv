@@ -15,6 +15,10 @@ module host_access (
   input  logic [63:0] host_wr_data,
   input  logic        host_wr_last,
 
+  // memory reset handshake, writes refused and then every taken word written
+  input  logic        write_hold,
+  output logic        write_held,
+
   // host read port
   input  logic        host_rd_valid,
   output logic        host_rd_ready,
@@ -67,7 +71,7 @@ module host_access (
   logic fill_late;
   logic fill_last;
 
-  assign host_wr_ready = init_done && !slot_full[fill_slot];
+  assign host_wr_ready = init_done && !slot_full[fill_slot] && !write_hold;
   assign wr_accept = host_wr_valid && host_wr_ready;
   assign word_addr = in_burst ? next_addr : host_wr_addr;
   assign word_next = word_addr + 24'd1;
@@ -165,6 +169,13 @@ module host_access (
       end
     end
   end
+
+  // A write answered OK has its last word in a full slot, so a memory reset waits
+  // until both slots are written. Words of a write cut short by the hold stay in
+  // the fill slot and are dropped with the reset, since that write is refused.
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) write_held <= 1'b0;
+    else write_held <= write_hold && slot_full == 2'b00;
 
   assign host_write_valid = slot_full[write_head] && !write_active;
   assign host_write_addr = slot_addr[write_head];

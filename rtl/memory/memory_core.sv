@@ -26,6 +26,8 @@ module memory_core #(
   input  logic [23:0] host_wr_addr,
   input  logic [63:0] host_wr_data,
   input  logic        host_wr_last,
+  input  logic        write_hold,
+  output logic        write_held,
   input  logic        host_rd_valid,
   output logic        host_rd_ready,
   input  logic [23:0] host_rd_addr,
@@ -101,6 +103,7 @@ module memory_core #(
   host_access u_host (
     .clk_sys, .rst_sys, .init_done,
     .host_wr_valid, .host_wr_ready, .host_wr_addr, .host_wr_data, .host_wr_last,
+    .write_hold, .write_held,
     .host_rd_valid, .host_rd_ready, .host_rd_addr, .host_rd_len,
     .host_rd_data_valid, .host_rd_data, .host_rd_data_last,
     .host_read_valid, .host_read_ready, .host_read_addr, .host_read_len, .host_read_last,

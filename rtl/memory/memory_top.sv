@@ -38,6 +38,8 @@ module memory_top #(
   input  logic [23:0] host_wr_addr,
   input  logic [63:0] host_wr_data,
   input  logic        host_wr_last,
+  input  logic        write_hold,
+  output logic        write_held,
   input  logic        host_rd_valid,
   output logic        host_rd_ready,
   input  logic [23:0] host_rd_addr,

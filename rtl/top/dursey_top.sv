@@ -94,6 +94,8 @@ module dursey_top #(
   logic restart_request;
   logic memory_reset_request;
   logic host_reset_request;
+  logic write_hold;
+  logic write_held;
   logic slip_request;
   logic settings_valid;
   logic dp_flush;
@@ -110,6 +112,7 @@ module dursey_top #(
     .clk_dp, .rst_dp,
     .rst_mem_link, .rst_host_link, .rst_dp_link, .host_reset_active,
     .dp_clock_ok, .replay_enable, .restart_request, .memory_reset_request, .host_reset_request,
+    .write_hold, .write_held,
     .slip_request, .settings_valid, .dp_flush_done, .dp_flush,
     .dp_state, .event_slip, .event_restart
   );
@@ -320,6 +323,7 @@ module dursey_top #(
     .sdram_b_clk, .sdram_b_cke, .sdram_b_cs_n, .sdram_b_ras_n, .sdram_b_cas_n, .sdram_b_we_n,
     .sdram_b_ba, .sdram_b_addr, .sdram_b_dqm, .sdram_b_dq,
     .host_wr_valid, .host_wr_ready, .host_wr_addr, .host_wr_data, .host_wr_last,
+    .write_hold, .write_held,
     .host_rd_valid, .host_rd_ready, .host_rd_addr, .host_rd_len,
     .host_rd_data_valid(memory_rd_data_valid), .host_rd_data(memory_rd_data),
     .host_rd_data_last(memory_rd_data_last),

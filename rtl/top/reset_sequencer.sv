@@ -33,6 +33,8 @@ module reset_sequencer #(
   input  logic       restart_request,
   input  logic       memory_reset_request,
   input  logic       host_reset_request,
+  output logic       write_hold,
+  input  logic       write_held,
 
   input  logic       slip_request,
   input  logic       settings_valid,
@@ -58,6 +60,36 @@ module reset_sequencer #(
   logic [TIMER_BITS-1:0] memory_timer;
   logic hold_host;
   logic hold_memory;
+  logic memory_held;
+  logic memory_waiting;
+  logic hold_writes;
+  logic write_held_seen;
+  logic memory_start;
+
+  // A memory reset from the registers first holds the host write port and waits
+  // until the memory side reports both write slots empty, because a write is
+  // answered OK once its last word is in a slot. The hold stays on through the
+  // reset. A request that finds the memory side held in reset already only
+  // restarts its timer.
+  assign memory_start = (memory_reset_request && memory_held) || (memory_waiting && write_held_seen);
+
+  always_ff @(posedge clk_ctl or posedge rst_ctl)
+    if (rst_ctl) begin
+      memory_waiting <= 1'b0;
+      hold_writes <= 1'b1;
+    end else begin
+      if (memory_start) memory_waiting <= 1'b0;
+      else if (memory_reset_request) memory_waiting <= 1'b1;
+      hold_writes <= memory_waiting || memory_held;
+    end
+
+  cdc_sync write_hold_sync (
+    .clk(clk_sys), .rst(rst_mem), .level_in(hold_writes), .level_out(write_hold)
+  );
+
+  cdc_sync write_held_sync (
+    .clk(clk_ctl), .rst(rst_mem_link), .level_in(write_held), .level_out(write_held_seen)
+  );
 
   always_ff @(posedge clk_ctl or posedge rst_ctl)
     if (rst_ctl) begin
@@ -66,28 +98,31 @@ module reset_sequencer #(
     end else begin
       if (host_reset_request) host_timer <= BRANCH_TIME;
       else if (host_timer != 0) host_timer <= host_timer - 1'b1;
-      if (memory_reset_request) memory_timer <= BRANCH_TIME;
+      if (memory_start) memory_timer <= BRANCH_TIME;
       else if (memory_timer != 0) memory_timer <= memory_timer - 1'b1;
     end
 
-  // host_reset_active copies rst_host_link for logic that samples it, since
-  // a flop that is both an asynchronous reset and sampled data is a hazard.
+  // host_reset_active copies rst_host_link and memory_held copies hold_memory for
+  // logic that samples them, since a flop that is both an asynchronous reset and
+  // sampled data is a hazard.
   always_ff @(posedge clk_ctl or posedge rst_ctl)
     if (rst_ctl) begin
       hold_host <= 1'b1;
       hold_memory <= 1'b1;
+      memory_held <= 1'b1;
       rst_host_link <= 1'b1;
       rst_mem_link <= 1'b1;
       host_reset_active <= 1'b1;
     end else begin
       hold_host <= host_reset_request || host_timer > STEP_TIME;
-      hold_memory <= memory_reset_request || memory_timer > STEP_TIME;
+      hold_memory <= memory_start || memory_timer > STEP_TIME;
+      memory_held <= memory_start || memory_timer > STEP_TIME;
       rst_host_link <= host_reset_request || host_timer != 0;
-      rst_mem_link <= memory_reset_request || memory_timer != 0;
+      rst_mem_link <= memory_start || memory_timer != 0;
       host_reset_active <= host_reset_request || host_timer != 0;
     end
 
-  wire memory_busy = memory_reset_request || memory_timer != 0;
+  wire memory_busy = memory_reset_request || memory_waiting || memory_timer != 0;
 
   // datapath branch
   typedef enum logic [2:0] {

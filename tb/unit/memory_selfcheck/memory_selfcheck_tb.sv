@@ -67,6 +67,8 @@ module memory_selfcheck_tb #(parameter int SLOT_BITS = 2);
   logic [23:0] host_wr_addr = '0;
   logic [63:0] host_wr_data = '0;
   logic host_wr_last = 1'b0;
+  logic write_hold = 1'b0;
+  logic write_held;
   logic host_rd_valid = 1'b0;
   logic host_rd_ready;
   logic [23:0] host_rd_addr = '0;

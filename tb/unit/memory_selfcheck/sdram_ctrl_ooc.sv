@@ -69,6 +69,7 @@ module sdram_ctrl_ooc #(
   host_access u_host (
     .clk_sys, .rst_sys, .init_done,
     .host_wr_valid, .host_wr_ready, .host_wr_addr, .host_wr_data, .host_wr_last,
+    .write_hold(1'b0), .write_held(),
     .host_rd_valid, .host_rd_ready, .host_rd_addr, .host_rd_len,
     .host_rd_data_valid, .host_rd_data, .host_rd_data_last,
     .host_read_valid, .host_read_ready, .host_read_addr, .host_read_len, .host_read_last,

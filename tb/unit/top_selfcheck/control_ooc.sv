@@ -40,6 +40,7 @@ module control_ooc (
 
   // memory side, clk_sys
   input  logic                                  dp_flush_done_in,
+  input  logic                                  write_held_in,
   input  logic                                  init_done_in,
   input  logic                                  swap_pending_in,
   input  logic [7:0]                            swap_frame_in,
@@ -48,6 +49,7 @@ module control_ooc (
   input  logic [31:0]                           busy_cycles_in,
   input  logic [31:0]                           window_cycles_in,
   output logic                                  dp_flush,
+  output logic                                  write_hold,
   output logic                                  memory_replay_enable,
   output logic                                  base_update,
   output logic [26:0]                           playlist_base,
@@ -86,6 +88,7 @@ module control_ooc (
   end
 
   logic dp_flush_done;
+  logic write_held;
   logic init_done;
   logic swap_pending;
   logic [7:0] swap_frame;
@@ -101,6 +104,7 @@ module control_ooc (
 
   always_ff @(posedge clk_sys) begin
     dp_flush_done <= dp_flush_done_in;
+    write_held <= write_held_in;
     init_done <= init_done_in;
     swap_pending <= swap_pending_in;
     swap_frame <= swap_frame_in;
@@ -141,6 +145,7 @@ module control_ooc (
     .clk_dp, .rst_dp,
     .rst_mem_link, .rst_host_link, .rst_dp_link, .host_reset_active,
     .dp_clock_ok, .replay_enable, .restart_request, .memory_reset_request, .host_reset_request,
+    .write_hold, .write_held,
     .slip_request, .settings_valid, .dp_flush_done, .dp_flush,
     .dp_state, .event_slip, .event_restart
   );

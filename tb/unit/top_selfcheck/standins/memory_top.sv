@@ -34,6 +34,8 @@ module memory_top #(
   input  logic [23:0]           host_wr_addr,
   input  logic [63:0]           host_wr_data,
   input  logic                  host_wr_last,
+  input  logic                  write_hold,
+  output logic                  write_held,
   input  logic                  host_rd_valid,
   output logic                  host_rd_ready,
   input  logic [23:0]           host_rd_addr,
@@ -121,6 +123,7 @@ module memory_top #(
   assign desc_wr_data = '0;
   assign grids_written_gray = grids_released_gray;
   assign host_wr_ready = 1'b0;
+  assign write_held = write_hold;
   assign host_rd_ready = 1'b0;
   assign host_rd_data_valid = 1'b0;
   assign host_rd_data = '0;
