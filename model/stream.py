@@ -53,16 +53,21 @@ def _entries(symbols):
             yield entry
 
 
-def run_stream(symbols, increment, samples=None, loop=False):
+def run_stream(symbols, increment, samples=None, loop=False, start=0, increment_changes=()):
     """Play a list of (descriptor, grid[, frame_end]) from playout start.
 
     With loop set the list repeats, as a playlist does, until samples have
-    been produced. The result is cut to samples when it is given.
+    been produced. The result is cut to samples when it is given. start is
+    the sample at which the first symbol begins, counted from playout start.
+    increment_changes holds (sample, increment) pairs, and a symbol that
+    begins at or after such a sample is rotated with that increment.
     """
     symbols = list(_entries(symbols))
     if not symbols:
         raise ValueError("no symbols")
     playout = Playout(increment)
+    playout.position = start
+    changes = sorted(increment_changes)
     result = StreamResult(None, None)
     pieces_i, pieces_q = [], []
     produced = 0
@@ -76,6 +81,8 @@ def run_stream(symbols, increment, samples=None, loop=False):
             break
         descriptor, grid, frame_end = symbols[index]
         index += 1
+        while changes and playout.position >= changes[0][0]:
+            playout.increment = changes.pop(0)[1] % (1 << 32)
 
         mapped = map_symbol(descriptor, grid)
         input_re, input_im = mapped.input_order()
