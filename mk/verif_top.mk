@@ -61,7 +61,7 @@ define top_case
 	timeout $(5) $(TOP_TB_BINARY) +case=$(1) +vectors=$(TOP_TB_DIR)/$(1) \
 	  +host_script=$(TOP_TB_CASES)/$(3) +verilator+seed+$(TOP_TB_SEED) +verilator+error+limit+1000000 \
 	  $(4) > $$log 2>&1 || status=$$?; \
-	grep -E '^(FAIL|.*playout start|.*: [0-9]+ starts|.*host port: [A-Z_]+ =)' $$log | head -n 60; \
+	grep -E '^(FAIL|.*playout start|.*: [0-9]+ starts|.*host port: [A-Z_]+ =|.*sample mismatches, the first)' $$log | head -n 60; \
 	summary=$$(grep -E '^$(1): [0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
 	passed=$$(echo "$$summary" | sed -n 's/^.*: \([0-9]*\) passed.*$$/\1/p'); \
 	failed=$$(echo "$$summary" | sed -n 's/^.* \([0-9]*\) failed$$/\1/p'); \

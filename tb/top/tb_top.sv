@@ -291,6 +291,12 @@ module tb_top;
   longint start_bits_left [$];
   longint start_bits_right [$];
   int data_failures [2] = '{0, 0};
+
+  // Only the first sample mismatches are printed, so each stream's count
+  // and first mismatch are kept for the summary.
+  int stream_failures [STREAMS] = '{default: 0};
+  longint stream_first_period [STREAMS] = '{default: 0};
+  int stream_first_start [STREAMS] = '{default: 0};
   int muted_failures [2] = '{0, 0};
   int muted_intervals [2] = '{0, 0};
 
@@ -385,8 +391,15 @@ module tb_top;
       int stream;
       stream = 6 * side + t;
       if (word[24 * t +: 24] === stream_sample(stream, k)) pass();
-      else fail_sample($sformatf("stream %0d sample %0d of start %0d: %s, model %s", stream, k, starts[side],
-                          sample_text(word[24 * t +: 24]), sample_text(stream_sample(stream, k))));
+      else begin
+        if (stream_failures[stream] == 0) begin
+          stream_first_period[stream] = k;
+          stream_first_start[stream] = starts[side];
+        end
+        stream_failures[stream]++;
+        fail_sample($sformatf("stream %0d sample %0d of start %0d: %s, model %s", stream, k, starts[side],
+                              sample_text(word[24 * t +: 24]), sample_text(stream_sample(stream, k))));
+      end
     end
     compared[side]++;
     compared_run[side]++;
@@ -769,6 +782,10 @@ module tb_top;
       note($sformatf("%s: %0d starts, %0d sample periods compared, %0d data mismatches", side_names[side],
                      starts[side], compared[side], data_failures[side]));
     end
+    for (int stream = 0; stream < STREAMS; stream++)
+      if (stream_failures[stream] != 0)
+        note($sformatf("stream %0d: %0d sample mismatches, the first in period %0d of start %0d", stream,
+                       stream_failures[stream], stream_first_period[stream], stream_first_start[stream]));
     $display("%s: %0d passed, %0d failed", case_name, passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "%s failed", case_name);
     $finish;
