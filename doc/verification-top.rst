@@ -59,6 +59,19 @@ the model and a second one from another seed at byte address
 ``0x4000100``, and computes the streams as they play A for two frames and
 B from then on. It writes the same files.
 
+The same script makes the vectors of the settings cases. It can clear the
+playlist flag of chosen streams in A or B, make B a copy of A at the new
+address, and let one stream loop three records of a slot that closes the
+frame. For each frame where a set is taken it is given the
+``STREAM_ENABLE`` mask and the changed phase increments. A stream plays
+zeros where its mask bit is clear, from the second sample of the frame
+where the set is taken (from the first sample for frame 0), and every
+symbol that begins in or after that frame is rotated with the new
+increment. A stream that is out of the playlist plays zeros and keeps a
+clear ``STREAM_STATUS``. A stream that is in the playlist keeps the status
+of its content even while its mask bit is clear, because the device still
+schedules it.
+
 Clock settings
 ~~~~~~~~~~~~~~
 
@@ -282,6 +295,18 @@ run side by side.
    * - ``tb-top-swap-oneblock``
      - swap of two playlists with a one-block stream, 622,592
      - stream 0 (2,048 points) carries one resource block per symbol in playlist A and stream 1 (512 points) in playlist B, every other stream full grids. The base is written about 300 us before frame 1, frame 1 is compared from its start on playlist A, and playlist B from the first symbol of frame 2 on all twelve streams
+     - yes
+   * - ``tb-top-enable-play``
+     - swap of two ``cluster-mix`` playlists, 622,592
+     - streams 0 and 9 start with their enable bit clear and are switched on by a commit taken at frame 1, which also brings new increments for streams 1, 3, 4 and 6. Stream 7 is in both playlists with its bit clear. The swap at frame 2 retires stream 5 (flag clear in B, bit cleared by a commit taken at frame 2) and brings in stream 8 (flag clear in A, bit set by that commit). Frames 1 and 2 are compared from 4,096 periods before their start to 8,192 after it. ``SETTINGS_STATUS`` must read each commit's frame, ``swap_pending`` must be clear and ``PLAYLIST_SWAP`` 0x002 8,192 periods into frame 2, and every ``STREAM_STATUS``, ``EVENTS`` and ``status_fault`` must stay clear
+     - yes
+   * - ``tb-top-enable-start``
+     - ``cluster-mix`` with B a copy of A, 8,192
+     - three starts with one expected output. Streams 4, 6 and 9 are off throughout, and stream 3 and new increments for streams 0, 1, 2, 3, 5, 7 and 8 come with a set taken for frame 0: committed while primed, about 10 us before the pulse, then after a restart committed just after the pulse, in its lead. The third start follows a memory reset onto the copy, in which stream 9 is out of the playlist and has its enable bit set (``STREAM_ENABLE`` 0xFAF). ``SETTINGS_STATUS`` must read 0x000 after each start and every ``STREAM_STATUS`` must stay clear
+     - yes
+   * - ``tb-top-short-frames``
+     - ``cluster-mix`` with stream 4 looping three records, 311,296
+     - stream 4 loops a slot of three 1,024-point records that carries the end-of-frame mark (3,304 samples). The device must prime and play every stream, the other streams exactly, and stream 4 must loop on across the frame boundary with ``frame_length`` and no ``underrun``. Compared for 8,192 periods from the start and 8,192 periods either side of frame 1
      - yes
    * - ``tb-top-framesync``
      - ``cluster-mix``, 311,296
