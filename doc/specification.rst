@@ -330,7 +330,7 @@ flags the fault in the stream's status bits.
      - plays a null symbol of 2,048 points with normal CP
      - ``bad_size``
    * - ``grid_bytes`` differs from the count the segments imply, or exceeds 1,536, or ``carrier_blocks`` is out of range
-     - plays a null symbol of the stated size and CP, and skips ``grid_bytes`` bytes (1,536 at most)
+     - plays a null symbol of the stated size and CP. The next record starts after the stated ``grid_bytes``, of which at most 1,536 reach the ring
      - ``bad_grid``
    * - a segment's block range exceeds ``carrier_blocks``, or its ``modulation`` is 6 or 7
      - the segment is treated as not valid, and the grid is then checked as above
