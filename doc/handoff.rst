@@ -684,7 +684,7 @@ layout, and ``model/host.py`` shows how the reference host chooses
    * - 10
      - register write ``0x1``
      - ``COMMAND`` (0x00C)
-     - ``commit``, which the stopped datapath takes at once
+     - ``commit``, which the datapath takes when it starts after step 11, with ``settings_busy`` set until then
    * - 11
      - register write ``0x1``
      - ``CONTROL`` (0x008)

@@ -1072,9 +1072,12 @@ Stream settings
 ``PHASE_INCREMENT[s]`` and ``STREAM_ENABLE`` are written into a pending
 set that the datapath does not see. Writing ``COMMAND.commit`` copies the
 whole pending set into the committed set and hands it to the datapath,
-which takes it at the next frame boundary while playing, and at once
-while stopped. All twelve streams therefore change in the same frame,
-and the new values apply from the second ``clk_dp`` cycle of that frame.
+which takes it at the next frame boundary while playing. A datapath that
+is stopped, which means priming or primed and waiting for the frame-sync
+pulse, takes it at once. A datapath held in reset (replay off, reference
+bad or restarting) takes it when it next starts. All twelve streams
+therefore change in the same frame, and the new values apply from the
+second ``clk_dp`` cycle of that frame.
 A stream whose enable bit is clear plays zeros from the frame where the
 setting is taken. Whether a stream is fetched at all is decided by the
 enable flag of its playlist table entry. After every datapath restart the
