@@ -1035,7 +1035,7 @@ restart, a memory reset or a host port reset leaves them as they were.
      - a frame boundary passed without a frame-sync pulse
    * - 5
      - ``restart``
-     - the datapath was restarted for any reason
+     - a datapath that had left ``dp_step`` 0 was stopped, for any reason and clearing ``replay_enable`` included. The first start after configuration or a system PLL loss of lock does not set it
 
 ``OUTPUT_EVENTS`` holds, for each side, bit 0 ``restart`` (the side
 restarted its edge clock), 1 ``slip`` (a frame sync fell off the side's
