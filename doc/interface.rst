@@ -1078,8 +1078,9 @@ pulse, takes it at once. A datapath held in reset (replay off, reference
 bad or restarting) takes it when it next starts. All twelve streams
 therefore change in the same frame, and the new values apply from the
 second ``clk_dp`` cycle of that frame.
-A stream whose enable bit is clear plays zeros from the frame where the
-setting is taken. Whether a stream is fetched at all is decided by the
+A stream whose enable bit is clear plays zeros. An enable change applies
+from the second sample of the frame where the set is taken, so the first
+sample is still played with the old enable. Whether a stream is fetched at all is decided by the
 enable flag of its playlist table entry. After every datapath restart the
 committed set is handed over again before priming, so the settings
 survive a relock.
