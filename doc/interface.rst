@@ -1187,7 +1187,7 @@ When requests meet
    * - ``PLAYLIST_BASE`` written near a frame boundary
      - Every stream swaps in the same frame, the playing frame plus two as latched by the grid fetch. A write less than about 1 us before a boundary may be latched in either frame, so the swap lands in the frame after the write plus two or plus three. ``swap_frame`` tells which.
    * - ``PLAYLIST_BASE`` written twice before the first swap
-     - The later base replaces the earlier one and gets its own swap frame. The earlier base is never played.
+     - The earlier base is played from its own swap frame. The later base, the newest of those written meanwhile, is taken as a new swap with its own ``swap_frame`` as soon as the first swap completes. For example, two writes in frame 0 give ``PLAYLIST_SWAP`` 0x102, the earlier playlist is played from frame 2, and ``PLAYLIST_SWAP`` then reads 0x103. ``swap_pending`` stays set until the later swap completes, except for one ``clk_sys`` cycle between the two swaps, which a status snapshot can catch and then show as clear for one snapshot period (about 0.1 us). The host keeps every content that it has written until ``swap_pending`` clears.
    * - ``PHASE_INCREMENT`` or ``STREAM_ENABLE`` written while a commit is on its way to the datapath
      - The write changes only the pending set and takes effect with the next commit. The set on its way is held apart and does not change.
    * - ``commit`` written while the previous commit still waits for its frame boundary
