@@ -656,7 +656,7 @@ layout, and ``model/host.py`` shows how the reference host chooses
    * - 3
      - register reads
      - ``ID`` (0x000), ``VERSION`` (0x004)
-     - expect ``0x44555253`` and ``0x00010000``
+     - expect ``0x44555253`` and ``0x00010001``
    * - 4
      - register reads until the bit is set
      - ``STATUS`` (0x010) bit 11
