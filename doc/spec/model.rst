@@ -75,7 +75,9 @@ For example, one QPSK block on a 106-block carrier at 2,048 points has
 ``c(s) = 1`` up to stage 7 and then 2, 3, 6 and 12. The host takes a gain
 of 61,063, so ``A = 86,356`` and ``12 A`` fits after three halvings. The
 bound first passes the limit at stage 8 (``2 A``), then at stages 10 and
-11, so ``stage_scale`` is ``0b11010000000`` and ``output_gain`` is 1,790.
+11, so ``stage_scale`` is ``0b11010000000``. Then
+``sigma = 2^-3 sqrt(12 * 61,063^2) = 26,441`` and ``output_gain`` is
+``round(11,552 * 4,096 / 26,441) = 1,790``.
 Two single blocks at the opposite edges of the same carrier have
 ``c(11) = 24`` and get four halvings (``0b11101000000``). A rule that
 counted every bin between them would see ``c(11) = 1,272`` and halve ten
