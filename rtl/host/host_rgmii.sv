@@ -70,7 +70,7 @@ module host_rgmii (
   ODDRX1F tx_ctl_cell (.SCLK(clk_sys), .RST(1'b0), .D0(tx_enable), .D1(tx_enable), .Q(launched_control));
   ODDRX1F txc_cell (.SCLK(clk_sys_90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(launched_clock));
 
-  // The PLL phase moves TXC in steps of 0.2 ns, too coarse to centre it in
+  // The PLL phase moves TXC in fine steps of 0.25 ns, too coarse to centre it in
   // the PHY's window, so the data outputs are held back by two more delay
   // taps than TXC. TXC passes a delay cell of 0 taps so that the insertion
   // delay of the delay line, which the timing database lacks, is the same on
