@@ -216,41 +216,42 @@ tIS and tDS 1.5 ns, tIH and tDH 0.8 ns, tHZ 5.4 ns. Times are relative to the
      - tIH 0.8 ns
      - 2.7 ns
    * - write data setup at the SDRAM
-     - 4.0 - 0.6 - 0.5 - 0.3 = 2.6 ns
+     - 4.0 - 0.75 - 0.5 - 0.3 = 2.45 ns
      - tDS 1.5 ns
-     - 1.1 ns
+     - 0.95 ns
    * - write data hold at the SDRAM
-     - 4.0 + 0.6 - 0.5 - 0.3 = 3.8 ns
+     - 4.0 + 0.75 - 0.5 - 0.3 = 3.95 ns
      - tDH 0.8 ns
-     - 3.0 ns
+     - 3.15 ns
    * - read data setup at the FPGA
-     - capture at +0.6 - 0.3, data valid from -0.7
+     - capture at +0.75 - 0.3, data valid from -0.7
      - 0.5 ns
-     - 0.5 ns
+     - 0.65 ns
    * - read data hold at the FPGA
-     - data valid until +1.8, capture at +0.6 + 0.3
+     - data valid until +1.8, capture at +0.75 + 0.3
      - 0.5 ns
-     - 0.4 ns
+     - 0.25 ns
 
 Read data is valid at the FPGA pins from
 ``tCO + 2 flight + tAC - 12 ns`` to ``tCO + 2 flight + tOH - 4 ns`` around the
 ``clk_sys`` edge four cycles after the command leaves the I/O cell. With the
 slowest corner (4.5 ns, 0.7 ns) the window opens at -0.7 ns and with the fastest
-(2.5 ns, 0.3 ns) it closes at +1.8 ns. We capture at +0.6 ns, so
-``clk_mem_read`` is the system PLL's ``CLKOS2`` at 125 MHz with a phase of
-+27 degrees against ``CLKOP``, three fine steps of 0.2 ns at the 625 MHz VCO.
-The same phase launches write data 0.6 ns after the commands, inside the write
-eye.
+(2.5 ns, 0.3 ns) it closes at +1.8 ns. We capture at +0.75 ns, the one point
+of the phase grid that also fits the narrower grade-7 window of the clocking
+section, so ``clk_mem_read`` is the system PLL's ``CLKOS2`` at 125 MHz with a
+phase of +33.75 degrees against ``CLKOP``, three fine steps of 0.25 ns at the
+500 MHz VCO. The same phase launches write data 0.75 ns after the commands,
+inside the write eye.
 
 A READ-to-WRITE turnaround of five cycles keeps the SDRAM's last read data
 (driven until at most 6.6 ns after the fifth edge) clear of the FPGA's first
-write data (from 3.1 ns after the sixth). A READ may follow a WRITE at once.
+write data (from 3.25 ns after the sixth). A READ may follow a WRITE at once.
 
 Paths between ``clk_sys`` and ``clk_mem_read``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every fabric register of the phy runs on ``clk_sys`` and every DQ cell on
-``clk_mem_read``, which the PLL sets three fine steps (0.6 ns) later. Four
+``clk_mem_read``, which the PLL sets three fine steps (0.75 ns) later. Four
 kinds of path cross between the two clocks, 64 of each, and nextpnr times none
 of them because it judges each clock alone. We therefore give each kind a
 window and check every routed path against it with
@@ -274,25 +275,25 @@ that nextpnr gives. A path is good when its offset lies inside its window.
      - Window
    * - write data, ``write_stage`` to the DQ output register
      - falling ``clk_sys`` at 4.0 ns
-     - ``clk_mem_read`` at 8.6 ns
-     - from 0.6 + hold + 0.3 to 8.6 - setup - 0.3
+     - ``clk_mem_read`` at 8.75 ns
+     - from 0.75 + hold + 0.3 to 8.75 - setup - 0.3
    * - drive enable, ``drive_stage`` through its inverter to the DQ tristate register
      - falling ``clk_sys`` at 4.0 ns
-     - ``clk_mem_read`` at 8.6 ns
-     - from 0.6 + hold + 0.3 to 8.6 - setup - 0.3
+     - ``clk_mem_read`` at 8.75 ns
+     - from 0.75 + hold + 0.3 to 8.75 - setup - 0.3
    * - reset release, ``rst_sys`` to the LSR of the DQ cells
      - rising ``clk_sys`` at 0
-     - ``clk_mem_read`` at 8.6 ns
-     - up to 8.6 - recovery - 0.3
+     - ``clk_mem_read`` at 8.75 ns
+     - up to 8.75 - recovery - 0.3
    * - read capture, DQ input register to ``rd_data``
-     - ``clk_mem_read`` at 0.6 ns
+     - ``clk_mem_read`` at 0.75 ns
      - rising ``clk_sys`` at 8.0 ns
      - from hold + 0.3 to 8.0 - setup - 0.3
 
 The 0.3 ns on each side is the assumed phase error of ``clk_mem_read`` from the
 budget above. Write data and the drive enable must arrive after the
-``clk_mem_read`` edge at 0.6 ns, which still takes the previous cycle's value,
-and before the edge at 8.6 ns. A reset release has no lower bound. Around the
+``clk_mem_read`` edge at 0.75 ns, which still takes the previous cycle's value,
+and before the edge at 8.75 ns. A reset release has no lower bound. Around the
 release the input of the tristate register equals its preset value and the
 other two registers are unused for at least 16 cycles, so the pin stays
 released whichever edge sees the release first.
@@ -329,25 +330,25 @@ grades, and we take the worse of the two.
      - 0.10
      - 0.12
    * - window of write data
-     - 0.90 to 8.19
-     - 0.90 to 8.17
+     - 1.05 to 8.34
+     - 1.05 to 8.32
    * - window of the drive enable
-     - 0.90 to 8.15
-     - 0.90 to 8.12
+     - 1.05 to 8.29
+     - 1.05 to 8.27
    * - window of a reset release
-     - up to 8.20
-     - up to 8.18
+     - up to 8.35
+     - up to 8.33
    * - window of read capture
      - 0.53 to 7.70
      - 0.57 to 7.70
 
-Without clock skew, a write-data path has 8.19 - 4.0 - 0.40 = 3.79 ns for
-routing at grade 8 and 3.71 ns at grade 7, and a read-capture path
-7.70 - 0.6 - 0.5 = 6.6 ns at both. For example, the first place and route of
-the whole design (``runs/pnr-03-grade8.md``) routed a release path in 4.84 ns.
-Its offset of 4.0 + 0.40 + 4.84 = 9.24 ns lies 1.1 ns beyond the window,
-while the reset path of 4.88 ns (offset 5.28 ns) and the read capture of
-3.86 ns (offset 4.96 ns) were inside.
+Without clock skew, a write-data path has 8.34 - 4.0 - 0.40 = 3.94 ns for
+routing at grade 8 and 3.86 ns at grade 7, and a read-capture path
+7.70 - 0.75 - 0.5 = 6.45 ns at both. For example, the first place and route
+of the whole design (``runs/pnr-03-grade8.md``) routed a drive-release path in
+4.84 ns. Its offset of 4.0 + 0.40 + 4.84 = 9.24 ns lies 0.95 ns beyond the
+window, while its reset path of 4.88 ns (offset 5.28 ns) and its read capture
+of 3.86 ns (offset 0.75 + 0.5 + 3.86 = 5.11 ns) lie inside.
 
 Placement
 ^^^^^^^^^
@@ -377,7 +378,7 @@ at grade 7, and the drive-enable margin fell to 0.13 ns. Held within 3 tiles
 of their points by regions instead of fixed sites, the registers left the
 static placer's legaliser searching for over a quarter of an hour on two of
 four seeds of the whole design, because its global placement ignores regions.
-The read-capture registers are left free, because their window allows 6.6 ns
+The read-capture registers are left free, because their window allows 6.45 ns
 of routing.
 
 Check
@@ -388,41 +389,59 @@ Check
 pins of ``constraints/dursey.lpf``. It runs at grades 8 and 7 with the
 placement script and the report, and nextpnr must also meet ``clk_sys``. A
 third run repeats grade 8 with a copy of the report whose assumed phase error
-is 2 ns, and the report must then stop nextpnr.
+is 2 ns, and the report must then stop nextpnr. A fourth run takes a copy of
+the netlist whose read capture is at 0.5 ns, which the report must refuse at
+grade 7.
 
-.. list-table:: Least margin of each kind of path in ns, seed 1 (``make sdram-phy-check``)
+.. list-table:: Least margin of each kind of path in ns (``make sdram-phy-check``, ``runs/system-pll-ooc.md``)
    :header-rows: 1
 
    * - Grade
+     - Seed
      - ``clk_sys`` (MHz)
      - write data
      - drive enable
      - reset release
      - read capture
    * - 8
-     - 157.4
-     - 1.70
-     - 1.35
-     - 3.74
-     - 1.20
+     - 1
+     - 152.58
+     - 1.91
+     - 1.58
+     - 4.13
+     - 1.09
+   * - 8
+     - 2
+     - 164.20
+     - 1.88
+     - 1.53
+     - 4.00
+     - 1.21
    * - 7
-     - 129.8
-     - 1.15
-     - 0.97
-     - 3.44
-     - 1.39
+     - 1
+     - 130.75
+     - 1.55
+     - 1.08
+     - 3.68
+     - 1.32
+   * - 7
+     - 2
+     - 136.18
+     - 1.46
+     - 0.94
+     - 3.75
+     - 1.19
 
 With a single ``wr_enable`` for both chips, held at the centre of all 64 DQ
 cells, the drive enable of the farthest pins kept only 0.06 ns at grade 7,
 because no place was close to every pin. The controller therefore keeps one
-copy per chip, each at the centre of its own chip's DQ cells. Other seeds
-were not run.
+copy per chip, each at the centre of its own chip's DQ cells.
 
-Without the placement script the harness passes as well (least margins at
-grade 8 of 1.01, 0.76, 4.22 and 1.05 ns), because in so small a design the
-placer keeps the memory side compact near the pins. The harness therefore
-cannot show that the script is needed. That takes the whole design, which has
-not yet been placed and routed with the script and the report.
+Without the placement script the harness passes as well, because in so small
+a design the placer keeps the memory side compact near the pins. The harness
+therefore cannot show that the script is needed. That takes the whole design,
+whose first place and route without the script left a drive-release path
+outside its window, as the example above shows.
 
 Host access
 -----------
