@@ -1035,7 +1035,7 @@ restart, a memory reset or a host port reset leaves them as they were.
      - a frame boundary passed without a frame-sync pulse
    * - 5
      - ``restart``
-     - the datapath was restarted for any reason
+     - a datapath that had left ``dp_step`` 0 was stopped, for any reason and clearing ``replay_enable`` included. The first start after configuration or a system PLL loss of lock does not set it
 
 ``OUTPUT_EVENTS`` holds, for each side, bit 0 ``restart`` (the side
 restarted its edge clock), 1 ``slip`` (a frame sync fell off the side's
@@ -1072,11 +1072,15 @@ Stream settings
 ``PHASE_INCREMENT[s]`` and ``STREAM_ENABLE`` are written into a pending
 set that the datapath does not see. Writing ``COMMAND.commit`` copies the
 whole pending set into the committed set and hands it to the datapath,
-which takes it at the next frame boundary while playing, and at once
-while stopped. All twelve streams therefore change in the same frame,
-and the new values apply from the second ``clk_dp`` cycle of that frame.
-A stream whose enable bit is clear plays zeros from the frame where the
-setting is taken. Whether a stream is fetched at all is decided by the
+which takes it at the next frame boundary while playing. A datapath that
+is stopped, which means priming or primed and waiting for the frame-sync
+pulse, takes it at once. A datapath held in reset (replay off, reference
+bad or restarting) takes it when it next starts. All twelve streams
+therefore change in the same frame, and the new values apply from the
+second ``clk_dp`` cycle of that frame.
+A stream whose enable bit is clear plays zeros. An enable change applies
+from the second sample of the frame where the set is taken, so the first
+sample is still played with the old enable. Whether a stream is fetched at all is decided by the
 enable flag of its playlist table entry. After every datapath restart the
 committed set is handed over again before priming, so the settings
 survive a relock.
@@ -1183,7 +1187,7 @@ When requests meet
    * - ``PLAYLIST_BASE`` written near a frame boundary
      - Every stream swaps in the same frame, the playing frame plus two as latched by the grid fetch. A write less than about 1 us before a boundary may be latched in either frame, so the swap lands in the frame after the write plus two or plus three. ``swap_frame`` tells which.
    * - ``PLAYLIST_BASE`` written twice before the first swap
-     - The later base replaces the earlier one and gets its own swap frame. The earlier base is never played.
+     - The earlier base is played from its own swap frame. The later base, the newest of those written meanwhile, is taken as a new swap with its own ``swap_frame`` as soon as the first swap completes. For example, two writes in frame 0 give ``PLAYLIST_SWAP`` 0x102, the earlier playlist is played from frame 2, and ``PLAYLIST_SWAP`` then reads 0x103. ``swap_pending`` stays set until the later swap completes, except for one ``clk_sys`` cycle between the two swaps, which a status snapshot can catch and then show as clear for one snapshot period (about 0.1 us). The host keeps every content that it has written until ``swap_pending`` clears.
    * - ``PHASE_INCREMENT`` or ``STREAM_ENABLE`` written while a commit is on its way to the datapath
      - The write changes only the pending set and takes effect with the next commit. The set on its way is held apart and does not change.
    * - ``commit`` written while the previous commit still waits for its frame boundary
