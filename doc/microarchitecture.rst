@@ -231,7 +231,9 @@ Cluster outputs, ``clk_dp``:
 Cluster control inputs, ``clk_dp``: ``sample_ce`` (one cycle in three),
 ``run`` (playout runs from the first ``sample_ce`` at which it rises),
 ``subframe_pos`` (sample index in the subframe, 0 to 30,719),
-``phase_increment`` (3 x 32, per stream) and ``stream_enable`` (3).
+``phase_increment`` (3 x 32, per stream), ``stream_enable`` (3, output mask
+only) and ``stream_parked`` (3, the grid fetch's parked walks through two
+flops).
 
 Conventions
 -----------

@@ -17,7 +17,7 @@ BOUNDS = {
     ("posedge clk_ctl", "posedge clk_dp"): (10.8, "stream settings, held committed set"),
     ("posedge clk_dp", "posedge clk_ctl"): (16.0, "datapath snapshot and status levels"),
     ("posedge clk_dp", "posedge clk_sys"): (8.0, "playing frame, Gray count through two flops"),
-    ("posedge clk_sys", "posedge clk_dp"): (10.8, "grid counts, Gray counts through two flops"),
+    ("posedge clk_sys", "posedge clk_dp"): (10.8, "grid counts and parked walks, two flops"),
     ("posedge clk_ctl", "posedge clk_eth_rx"): (8.0, "port reset into cdc_reset"),
     ("posedge clk_sys", "posedge clk_eth_rx"): (8.0, "freed-word Gray count through two flops"),
     ("posedge clk_eth_rx", "posedge clk_sys"): (8.0, "good-frame Gray count and receive events"),

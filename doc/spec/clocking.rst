@@ -535,6 +535,10 @@ SDRAM phy's drive release, which then had no placement of its own, ended
      - grid ring and descriptor queue contents
      - dual-clock RAM, ownership by Gray counts that step by one (``grids_written_gray``, ``grids_released_gray``), two flops
      - a word is read only after its count has crossed
+   * - ``clk_sys``, ``clk_dp``
+     - ``walks_parked``, 12 bits
+     - two flops per bit (``cdc_sync``) in each cluster's quadrant
+     - independent levels, each changing only at a table read, a park exported 2 to 4 us after it
    * - ``clk_dp``, ``clk_sys``
      - ``playing_frame_gray``
      - Gray code stepping once a frame, two flops in the memory side

@@ -23,8 +23,8 @@ at again. A stop is a reset of ``clk_dp``.
 The phase position of a sample is ``k`` modulo 30,720. The frame timing
 launches on the first sample of a frame, where ``subframe_pos`` is zero, so
 the position equals ``subframe_pos``. A launch with ``subframe_pos`` not
-zero would put every phase off, and each enabled stream then reports a
-frame-length event at the launch.
+zero would put every phase off, and each stream that is not resting (see
+Parked streams below) then reports a frame-length event at the launch.
 
 Admission
 ~~~~~~~~~
@@ -32,8 +32,10 @@ Admission
 A word read in sample period ``j`` counts as free from cycle
 ``3 (j + 1) - L``. At cycle ``t`` a stream's room is 4,096 less the words
 of all symbols admitted for it, plus the words counted as free by cycle
-``t``. Its head symbol of ``N`` points is admissible when the stream is
-enabled, its head is valid and its room is at least ``N``. Playout is
+``t``. Its head symbol of ``N`` points is admissible when its head is
+valid and its room is at least ``N``. ``stream_enable`` plays no part in
+admission, so a stream whose enable bit is clear is computed as if it
+were set and only its output is zero. Playout is
 fixed once launched, so the room at cycle ``t`` is exactly the number of
 words free when a symbol started at ``t`` is first written ``L`` cycles
 later. A later first write only finds more words free.
@@ -89,22 +91,48 @@ Priming
 ~~~~~~~
 
 Before the launch the scheduler admits symbols by the same rules, with no
-word freed, so each enabled stream fills its buffer until its head no
-longer fits. ``primed`` rises, and stays high until reset, when all of the
-following hold:
+word freed, so each stream fills its buffer until its head no longer
+fits. ``primed`` rises, and stays high until reset, when all of the
+following hold for every stream that does not rest:
 
-* every enabled stream is full, that is its room is below 512 words, or its
-  head is valid and larger than its room,
-* every admitted symbol is completely in its buffer,
-* every enabled stream's walker has covered its first ``LEAD`` samples,
-* every enabled stream has its first symbol set up with its rotation factor.
+* the stream is full, that is its room is below 512 words, or its head is
+  valid and larger than its room,
+* its walker has covered its first ``LEAD`` samples,
+* its first symbol is set up with its rotation factor,
 
-A disabled stream counts as primed. Sizes divide 4,096, so before the launch
+and every admitted symbol is completely in its buffer. A stream counts as
+primed once its walk is parked and nothing of it is left (it rests). A
+stream whose walk has not read its table yet is not parked, so priming
+waits for it. Sizes divide 4,096, so before the launch
 the room is always a multiple of 512 and a stream stops exactly when the
 next head does not fit. A playlist shorter than the buffer still fills it,
 because the playlist loops. A stream with room left whose next grid has not
-arrived holds ``primed`` low until the grid arrives, so an enabled stream
+arrived holds ``primed`` low until the grid arrives, so a listed stream
 without grid supply keeps the device from starting.
+
+Parked streams
+~~~~~~~~~~~~~~
+
+The grid fetch tells each cluster which walks are parked, that is which
+streams have flags bit 0 clear in the playlist table that their walk
+last read (``stream_parked``, one bit per stream). The bit is cleared at a
+restart and set only 2 to 4 us after the table read, so that every grid
+fetched before the park has reached its ring head by then. The bit keeps
+its value while a walk re-reads its table at a swap.
+
+A parked stream is still admitted, so the grids fetched for the old
+playlist all play. It rests from the cycle when it is parked, has no head,
+nothing in its queue or walker and no symbol in playout, until its next
+symbol begins. A resting stream counts as primed, plays zeros and reports
+no underrun and no frame-length event.
+
+When a resting stream is listed again (it joins with a swap), its walker
+takes its first symbol only on the forecast step of a frame start, which
+is the step that playout's ``frame_ahead`` marks, ``LEAD`` samples before
+the frame boundary. The symbol therefore starts on the frame's first
+sample, in step with the others, and it plays with no suffix from a
+predecessor. If that symbol is not admitted by then, the stream waits for
+the next frame start and reports an underrun at the boundary it missed.
 
 At the launch a buffer holds between 2,560 and 4,096 words, because its
 room is then below the head's size and at most 1,536.
@@ -345,7 +373,7 @@ one more cycle.
    * - 8
      - ``o = base + R(w (r - s), 16)``
    * - 9
-     - ``sat12(R(o, 5))``, or zero for a disabled or idle stream or a symbol
+     - ``sat12(R(o, 5))``, or zero for a stream with its enable bit clear, an idle stream or a symbol
        played as zeros. Streams 0 and 1 are held, and stream 2, which
        leaves stage 8 in the ``sample_ce`` cycle, goes straight into the
        output register
@@ -366,8 +394,8 @@ stream buffer takes eight block RAMs, so the back of a cluster uses 27.
 Status events
 ~~~~~~~~~~~~~
 
-The cluster reports each event of an enabled stream as a one-cycle pulse
-on the stream's ``status`` bit, and the register block keeps the sticky
+The cluster reports each event of a stream that is not resting as a
+one-cycle pulse on the stream's ``status`` bit, whatever its enable bit, and the register block keeps the sticky
 copy that the host sees. Bit 7 is always zero.
 
 .. list-table:: Cluster status pulses
