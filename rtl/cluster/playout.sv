@@ -480,7 +480,10 @@ module playout
       s1_zero <= serve_zero[lane];
       s1_blend <= serve_blend[lane];
       s1_suffix <= serve_suffix[lane];
-      s1_save <= serve_save[lane] & ~serve_zero[lane];
+      // The suffix is saved under the enable mask too, so that a stream
+      // switched on blends its first symbol with the true suffix. A suffix
+      // saved from a symbol played as zeros is never used.
+      s1_save <= serve_save[lane];
       s1_lane <= lane;
     end
 
