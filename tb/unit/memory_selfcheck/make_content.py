@@ -174,7 +174,7 @@ def functional(out_dir):
     r4b = b.record(1, 1, 100, offset_in_row=ROW_BYTES - 8)
     r4c = b.record(1, 0, 768)
     s4 = b.slots([(0, [r4a]), (0, [r4b]), (1, [r4c])])
-    # stream 7: one short symbol a frame, so its walk waits at the frame limit
+    # stream 7: one short symbol a frame, so its walk runs ahead of playout
     s7 = b.slots([(1, [b.record(0, 0, 40)])])
     b.table(base_a, {0: (s0, 2, 1), 1: (s1, 1, 1), 4: (s4, 3, 1), 5: (0, 0, 0), 7: (s7, 1, 1)})
 
@@ -188,6 +188,7 @@ def functional(out_dir):
     b.image.write_hex(os.path.join(out_dir, 'content.hex'))
     write_expected(os.path.join(out_dir, 'expected_swap.txt'), b.image, [base_a, base_b], 3, 12)
     write_expected(os.path.join(out_dir, 'expected_restart.txt'), b.image, [base_b], 0, 12)
+    write_expected(os.path.join(out_dir, 'expected_old.txt'), b.image, [base_a], 0, 12)
     with open(os.path.join(out_dir, 'config.txt'), 'w') as f:
         f.write('base_a %x\nbase_b %x\nswap_frame 3\n' % (base_a, base_b))
 

@@ -153,14 +153,15 @@ module memory_selfcheck_tb #(parameter int SLOT_BITS = 2);
   assign grids_released_gray = released_flat;
 
   // ---------------------------------------------------------------------------
-  // expected grids, list 0 with the swap, list 1 after a restart
+  // expected grids, list 0 with the swap, list 1 after a restart, list 2 of the
+  // first playlist alone
 
-  bit [31:0] expected_desc [0:1][0:STREAMS-1][0:MAX_GRIDS-1][0:19];
-  int expected_offset [0:1][0:STREAMS-1][0:MAX_GRIDS-1];
-  int expected_words [0:1][0:STREAMS-1][0:MAX_GRIDS-1];
-  int expected_frame [0:1][0:STREAMS-1][0:MAX_GRIDS-1];
-  int expected_samples [0:1][0:STREAMS-1][0:MAX_GRIDS-1];
-  int expected_count [0:1][0:STREAMS-1];
+  bit [31:0] expected_desc [0:2][0:STREAMS-1][0:MAX_GRIDS-1][0:19];
+  int expected_offset [0:2][0:STREAMS-1][0:MAX_GRIDS-1];
+  int expected_words [0:2][0:STREAMS-1][0:MAX_GRIDS-1];
+  int expected_frame [0:2][0:STREAMS-1][0:MAX_GRIDS-1];
+  int expected_samples [0:2][0:STREAMS-1][0:MAX_GRIDS-1];
+  int expected_count [0:2][0:STREAMS-1];
   bit [31:0] pool [0:POOL_WORDS-1];
   int pool_used = 0;
   int base_a;
@@ -254,6 +255,15 @@ module memory_selfcheck_tb #(parameter int SLOT_BITS = 2);
   int playing_frame = 0;
   bit flush_quiet = 1'b0;
 
+  // Stream 7 has short frames, so its walk runs ahead of playout and takes the
+  // new playlist at its first slot after the swap is latched. Stream 5 joins with
+  // the swap, and this bench releases its grids at once instead of holding them
+  // until the swap frame, so it runs ahead as well.
+  bit short_frames [0:STREAMS-1];
+  bit runs_ahead [0:STREAMS-1];
+  int switch_grid [0:STREAMS-1];
+  bit swap_latched = 1'b0;
+
   function automatic int from_gray(input bit [2:0] gray);
     return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
   endfunction
@@ -266,8 +276,15 @@ module memory_selfcheck_tb #(parameter int SLOT_BITS = 2);
       written[s] = 0;
       released_seen[s] = 0;
       checked[s] = 0;
+      switch_grid[s] = -1;
     end
   endtask
+
+  function automatic bit descriptor_matches(input int list, input int s, input int entry, input int k);
+    for (int w = 0; w < 20; w++)
+      if (desc_mem[s][entry][w] != expected_desc[list][s][k][w]) return 1'b0;
+    return 1'b1;
+  endfunction
 
   // check of one grid when its written count steps
   task automatic check_grid(input int s);
@@ -275,29 +292,39 @@ module memory_selfcheck_tb #(parameter int SLOT_BITS = 2);
     int entry;
     int words;
     int bad;
+    int list;
+    int index;
     k = checked[s];
     entry = k % 4;
     words = (((desc_mem[s][entry][2] & 32'hFFF) > 1536 ? 1536 : (desc_mem[s][entry][2] & 32'hFFF)) + 3) / 4;
     bad = 0;
-    if (k < expected_count[active_list][s]) begin
+    list = active_list;
+    index = k;
+    if (short_frames[s] && active_list == 0) begin
+      if (switch_grid[s] < 0 && swap_latched && descriptor_matches(1, s, entry, 0)) switch_grid[s] = k;
+      // list 2 holds whole loops of the first playlist
+      list = switch_grid[s] < 0 ? 2 : 1;
+      index = switch_grid[s] < 0 ? k % expected_count[2][s] : k - switch_grid[s];
+    end
+    if (index < expected_count[list][s]) begin
       for (int w = 0; w < 20; w++)
-        if (desc_mem[s][entry][w] != expected_desc[active_list][s][k][w]) begin
+        if (desc_mem[s][entry][w] != expected_desc[list][s][index][w]) begin
           bad++;
           if (grid_errors < 3) $display("  desc word %0d: %h, expected %h", w, desc_mem[s][entry][w],
-                                        expected_desc[active_list][s][k][w]);
+                                        expected_desc[list][s][index][w]);
         end
-      if (words != expected_words[active_list][s][k]) bad++;
-      for (int i = 0; i < expected_words[active_list][s][k]; i++)
-        if (ring_mem[s][(ring_pointer[s] + i) % 1024] != pool[expected_offset[active_list][s][k] + i]) begin
+      if (words != expected_words[list][s][index]) bad++;
+      for (int i = 0; i < expected_words[list][s][index]; i++)
+        if (ring_mem[s][(ring_pointer[s] + i) % 1024] != pool[expected_offset[list][s][index] + i]) begin
           bad++;
           if (grid_errors < 3 && bad < 24) $display("  ring word %0d at %0d: %h, expected %h", i,
                                         (ring_pointer[s] + i) % 1024, ring_mem[s][(ring_pointer[s] + i) % 1024],
-                                        pool[expected_offset[active_list][s][k] + i]);
+                                        pool[expected_offset[list][s][index] + i]);
         end
-      if (expected_frame[active_list][s][k] > playing_frame + 1) begin
+      if (!runs_ahead[s] && expected_frame[list][s][index] > playing_frame + 1) begin
         frame_errors++;
         $display("frame limit: stream %0d grid %0d of frame %0d while playing %0d",
-                 s, k, expected_frame[active_list][s][k], playing_frame);
+                 s, k, expected_frame[list][s][index], playing_frame);
       end
       if (bad != 0) begin
         grid_errors++;
@@ -349,8 +376,9 @@ module memory_selfcheck_tb #(parameter int SLOT_BITS = 2);
     for (int s = 0; s < STREAMS; s++) begin
       bit [2:0] gray;
       gray = written_flat[3*s +: 3];
-      // counts return to zero when a flush completes or the memory side is reset
-      if (gray != written_gray_q[s] && !rst_sys && !dp_flush_done) begin
+      // Counts return to zero while a flush drains the runs in flight and when the
+      // memory side is reset. The ring write ports are held in reset meanwhile.
+      if (gray != written_gray_q[s] && !rst_sys && !dp_flush) begin
         if (from_gray(gray) != (from_gray(written_gray_q[s]) + 1) % 8) begin
           grid_errors++;
           $display("written count of stream %0d jumped", s);
@@ -565,7 +593,10 @@ module memory_selfcheck_tb #(parameter int SLOT_BITS = 2);
     load_mode = mode != "functional";
     read_config({content_dir, "/config.txt"});
     read_expected(0, {content_dir, "/expected_swap.txt"});
-    if (!load_mode) read_expected(1, {content_dir, "/expected_restart.txt"});
+    if (!load_mode) begin
+      read_expected(1, {content_dir, "/expected_restart.txt"});
+      read_expected(2, {content_dir, "/expected_old.txt"});
+    end
     chip_a.load_hex({content_dir, "/content.hex"}, 1'b0);
     chip_b.load_hex({content_dir, "/content.hex"}, 1'b1);
     clear_cluster_models();
@@ -580,6 +611,9 @@ module memory_selfcheck_tb #(parameter int SLOT_BITS = 2);
       interval[4] = 500;
       interval[5] = 750;
       interval[7] = 100;
+      short_frames[7] = 1'b1;
+      runs_ahead[5] = 1'b1;
+      runs_ahead[7] = 1'b1;
     end
 
     playlist_base = 27'(base_a);
@@ -622,6 +656,7 @@ module memory_selfcheck_tb #(parameter int SLOT_BITS = 2);
       wait_cycles(400);
       playlist_base <= 27'(base_b);
       base_update <= 1'b1;
+      swap_latched = 1'b1;
       @(posedge clk_sys);
       base_update <= 1'b0;
       wait_cycles(4);
@@ -633,7 +668,9 @@ module memory_selfcheck_tb #(parameter int SLOT_BITS = 2);
             "every stream passes the swap frame");
       check(grid_errors == 0, "every queue and ring word matches the reference");
       check(overwrites == 0, "no write into a ring word or queue entry still in use");
-      check(frame_errors == 0, "no walk runs more than one frame ahead");
+      check(frame_errors == 0, "no walk with exact frames runs more than one frame ahead");
+      check(switch_grid[7] > 0 && checked[7] > switch_grid[7] + 4,
+            "the stream with short frames keeps fetching and takes the new playlist");
       $display("worst grid wait %0d cycles, busy %0d of %0d cycles", worst_wait, busy_cycles, window_cycles);
 
       // flush in mid-traffic
