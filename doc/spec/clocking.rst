@@ -170,7 +170,7 @@ What a reset of one domain alone does:
    * - ``rst_ctl``
      - Everything is reset, the registers take their reset values and replay stays off until the host enables it. It happens only at configuration and when the system PLL loses lock.
    * - Memory reset
-     - The SDRAM controller initializes the SDRAMs again and the grid fetch loses its state, so the datapath restarts as well. The SDRAM content is not written by the initialization. The playlist base is handed to the grid fetch again, and replay restarts from the start of the playlist. A host memory access in flight is lost.
+     - A reset from ``COMMAND.memory_reset`` first stops the host write port and waits until every write word taken is in the SDRAM, because a write is answered ``OK`` once its last word is taken. The SDRAM controller then initializes the SDRAMs again and the grid fetch loses its state, so the datapath restarts as well. The SDRAM content is not written by the initialization. The playlist base is handed to the grid fetch again, and replay restarts from the start of the playlist. A host memory access in flight is lost.
    * - Host reset
      - The host port loses its session and its stored replies and chooses a new session number. Replay and the registers are untouched. A register access in flight is dropped on both sides.
    * - Datapath restart

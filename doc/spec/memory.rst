@@ -562,10 +562,12 @@ through two flops). When ``base_update`` arrives, it latches one swap frame for
 all streams, ``F = playing copy + 2``, and reports it on ``swap_frame``. Each
 walk takes the new base when it starts the first symbol of frame ``F``: at the
 end of an end-of-frame slot it reads its table entry again at the new base and
-starts at slot entry 0. No walk may read a slot entry or start a symbol of a
-frame beyond ``playing copy + 1``, so no walk can have read anything of frame
-``F`` when ``F`` is latched, and every stream's first symbol of frame ``F``
-comes from the new playlist.
+starts at slot entry 0. A walk counts frames by the end-of-frame slots it
+passes, and its count stops at ``playing copy + 2``. A stream whose frames
+play for exactly 307,200 samples never gets that far ahead, because its ring
+and stream buffer hold far less than a frame. No such walk can have read
+anything of frame ``F`` when ``F`` is latched, so every such stream's first
+symbol of frame ``F`` comes from the new playlist.
 
 For example, a base written while frame 7 plays gives ``F = 9``. The walks
 finish frame 8 from the old playlist and start frame 9 from the new one.
@@ -574,8 +576,11 @@ A walk can still stand at the start of frame ``F`` on the old base, waiting at
 the frame limit for its slot entry. This happens when it finished frame
 ``F - 1`` before the base arrived, or while the operation that finished it was
 in flight. Such a walk takes the new base at once and reads its table entry
-again. A short frame makes this the normal case, because the walk then reaches
-the frame limit long before playout catches up.
+again. A stream with short frames is the normal case. Its walk keeps
+fetching as far as its ring room allows with its count held at
+``playing copy + 2``, so it stands at ``F`` as soon as the swap is latched and
+takes the new base at its next slot entry, up to two frames before the other
+streams. Its content drifts against frame sync in any case.
 
 A parked walk takes the new base when the playing copy reaches ``F - 1`` and
 starts with frame ``F``. A walk that is late and still short of ``F`` when frame
@@ -639,8 +644,7 @@ Status
 ``worst_wait`` times a grid from the moment its ring has room for it to the
 step of its ``grids_written_gray``, which is the wait that the grid wait bound
 below limits. A stream's wait starts in the first cycle in which it wants a
-grid (the ring has room as defined above, the walk is active and within the
-frame limit). The ring often has room for the next grid before the grid in
+grid (the ring has room as defined above and the walk is active). The ring often has room for the next grid before the grid in
 progress is written, and that grid is then timed from its own room and not
 from the step before it. We keep, per stream, the time of the last release
 that the grid after the one in progress needed, which is a release before
