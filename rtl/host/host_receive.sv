@@ -210,11 +210,9 @@ module host_receive #(
           else if (settle == 2'd2) state <= IDLE;
           else settle <= settle + 2'd1;
 
-        IDLE:
-          if (rx_valid && rx_byte == 8'h55) state <= PREAMBLE;
-          else if (rx_valid) state <= DISCARD;
-
-        PREAMBLE:
+        // The PHY may drop every preamble octet, so an SFD that comes first
+        // starts the frame as well.
+        IDLE, PREAMBLE:
           if (!rx_valid) state <= IDLE;
           else if (rx_byte == 8'hD5) begin
             state <= DATA;
@@ -243,7 +241,8 @@ module host_receive #(
             overflow <= full;
             write_count <= record_count + 12'd1;
             write_address <= address_step(record_address);
-          end else if (rx_byte != 8'h55) state <= DISCARD;
+          end else if (rx_byte == 8'h55) state <= PREAMBLE;
+          else state <= DISCARD;
 
         DATA:
           if (rx_valid) begin

@@ -363,13 +363,16 @@ module host_tb;
   // PHY receive model: frames leave back to back with the shortest gap
   bytes_t phy_frames [$];
   bit phy_bad_fcs [$];
+  bytes_t phy_leads [$];
   int phy_started = 0;
   int phy_finished = 0;
   int phy_queued = 0;
 
-  function automatic int phy_send(input bytes_t frame, input bit bad_fcs = 1'b0);
+  function automatic int phy_send(input bytes_t frame, input bit bad_fcs = 1'b0,
+                                  input bytes_t lead = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55});
     phy_frames.push_back(frame);
     phy_bad_fcs.push_back(bad_fcs);
+    phy_leads.push_back(lead);
     phy_queued++;
     return phy_queued;
   endfunction
@@ -384,8 +387,7 @@ module host_tb;
       frame = phy_frames.pop_front();
       bad_fcs = phy_bad_fcs.pop_front();
       fcs = crc32(frame) ^ (bad_fcs ? 32'h0000_0100 : 32'd0);
-      wire_bytes = {};
-      repeat (7) wire_bytes.push_back(8'h55);
+      wire_bytes = phy_leads.pop_front();
       wire_bytes.push_back(8'hD5);
       foreach (frame[i]) wire_bytes.push_back(frame[i]);
       for (int i = 0; i < 4; i++) wire_bytes.push_back(fcs[8*i +: 8]);
@@ -668,8 +670,9 @@ module host_tb;
   endtask
 
   // directed tests of the receive checks, commands and ARP
-  task automatic send_raw(input bytes_t frame, input bit bad_fcs = 1'b0);
-    int id = phy_send(frame, bad_fcs);
+  task automatic send_raw(input bytes_t frame, input bit bad_fcs = 1'b0,
+                          input bytes_t lead = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55});
+    int id = phy_send(frame, bad_fcs, lead);
     wait (phy_started >= id);
   endtask
 
@@ -811,6 +814,25 @@ module host_tb;
     check(arrived && reply.arp, "ARP request answered");
     send_raw(arp_request(DEVICE_IP + 1));
     expect_silence("ARP request for another address");
+
+    // Preambles of seven octets down to none are taken, and a frame whose
+    // first octet is neither preamble nor SFD is dropped.
+    for (int octets = 6; octets >= 0; octets--) begin
+      bytes_t lead;
+      repeat (octets) lead.push_back(8'h55);
+      frame = udp_frame(command_payload(8'd1, 8'd1, 16'd4, sequence_number, session_current, 32'h104, no_data), 0);
+      send_raw(frame, 1'b0, lead);
+      next_reply(reply, arrived);
+      check(arrived && !reply.arp && reply.sequence_number == sequence_number,
+            $sformatf("frame with %0d preamble octets answered", octets));
+      sequence_number++;
+    end
+    begin
+      bytes_t lead = '{8'h5D, 8'h55, 8'h55};
+      frame = udp_frame(command_payload(8'd1, 8'd1, 16'd4, sequence_number, session_current, 32'h104, no_data), 0);
+      send_raw(frame, 1'b0, lead);
+      expect_silence("frame led by another octet");
+    end
 
     // still in step after all of it
     send_command(sequence_number, 1, 32'h104, 4, 0, session_current);
