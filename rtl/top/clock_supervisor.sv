@@ -123,6 +123,16 @@ module clock_supervisor #(
   logic active_previous;
   logic locked_previous;
 
+  // The PLL drops lock a few reference periods after the reference stops,
+  // well before the stall timer can tell. A lock loss is therefore judged
+  // only after the stall timer and the toggle synchronizer have had time to
+  // see a reference that stopped just before it, and is dropped if
+  // reference_ok falls in that time.
+  localparam int UNLOCK_HOLD = STALL_CYCLES + 8;
+  localparam int UNLOCK_BITS = $clog2(UNLOCK_HOLD + 1);
+  logic [UNLOCK_BITS-1:0] unlock_wait;
+  logic unlock_seen;
+
   always_ff @(posedge clk_ctl or posedge rst_ctl)
     if (rst_ctl) begin
       settle <= '0;
@@ -131,6 +141,8 @@ module clock_supervisor #(
       locked_previous <= 1'b0;
       event_lost <= 1'b0;
       event_unlock <= 1'b0;
+      unlock_wait <= '0;
+      unlock_seen <= 1'b0;
     end else begin
       if (!reference_ok || !dac_locked || dac_pll_reset) settle <= '0;
       else if (settle != SETTLE_BITS'(SETTLE_CYCLES)) settle <= settle + 1'b1;
@@ -139,7 +151,19 @@ module clock_supervisor #(
       active_previous <= active;
       locked_previous <= dac_locked;
       event_lost <= active_previous && !active;
-      event_unlock <= locked_previous && !dac_locked && reference_ok && !dac_pll_reset;
+      event_unlock <= 1'b0;
+
+      // lock loss, judged after the hold
+      if (!reference_ok || dac_pll_reset) unlock_seen <= 1'b0;
+      else if (locked_previous && !dac_locked) begin
+        unlock_seen <= 1'b1;
+        unlock_wait <= '0;
+      end else if (unlock_seen) begin
+        if (unlock_wait == UNLOCK_BITS'(UNLOCK_HOLD)) begin
+          unlock_seen <= 1'b0;
+          event_unlock <= 1'b1;
+        end else unlock_wait <= unlock_wait + 1'b1;
+      end
     end
 
 endmodule

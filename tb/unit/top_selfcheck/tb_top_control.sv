@@ -268,7 +268,7 @@ module tb_top_control;
     #2000;
     if (dut.dac_pll_reset !== 1'b1) fail("DAC PLL not held in reset during the loss");
     expect_register(12'h000, 32'hffffffff, 32'h44555253, "ID during the loss");
-    expect_register(12'h014, 32'h21, 32'h21, "EVENTS after the loss");
+    expect_register(12'h014, 32'h3f, 32'h21, "EVENTS after the loss");
     expect_register(12'h010, 32'h0000_0708, 32'h0, "STATUS during the loss");
     #200000;
     @(negedge virtual_ref);
@@ -317,6 +317,17 @@ module tb_top_control;
     @(negedge virtual_ref);
     ref_half = REF_HALF;
     wait_for_run("reference back in band");
+
+    // a lock loss with the reference running is an unlock
+    write_register(12'h014, 32'h3f);
+    drops = run_drops;
+    force dut.dac_pll_locked = 1'b0;
+    #300;
+    release dut.dac_pll_locked;
+    #3000;
+    if (run_drops == drops) fail("lock loss did not restart the datapath");
+    expect_register(12'h014, 32'h3f, 32'h24, "EVENTS after a lock loss");
+    wait_for_run("lock loss");
 
     // replay off mutes and holds the datapath
     drops = run_drops;
