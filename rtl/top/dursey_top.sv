@@ -427,9 +427,10 @@ module dursey_top #(
   logic [26:0] base_data;
   logic base_ready;
   logic dp_snapshot_valid;
-  logic [STREAMS*8+57:0] dp_snapshot_data;
+  logic [STREAMS*8+58:0] dp_snapshot_data;
+  logic dp_delivered_sequence;
   logic dp_snapshot_source_valid;
-  logic [STREAMS*8+57:0] dp_snapshot_source;
+  logic [STREAMS*8+58:0] dp_snapshot_source;
   logic dp_snapshot_source_ready;
   logic memory_snapshot_valid;
   logic [105:0] memory_snapshot_data;
@@ -450,21 +451,29 @@ module dursey_top #(
     .base_valid, .base_data, .base_ready,
     .settings_valid(settings_send_valid), .settings_data(settings_send_data),
     .settings_ready(settings_send_ready),
-    .dp_snapshot_valid, .dp_snapshot_data, .memory_snapshot_valid, .memory_snapshot_data,
+    .dp_snapshot_valid, .dp_snapshot_data, .dp_delivered_sequence,
+    .memory_snapshot_valid, .memory_snapshot_data,
     .host_snapshot_valid, .host_snapshot_data, .host_session,
     .reference_ok, .dac_locked, .dp_clock_ok, .reference_edges, .dp_state,
     .event_lost, .event_out_of_band, .event_unlock, .event_slip, .event_restart,
     .fault
   );
 
+  // The waiting datapath events survive a datapath restart, so their flops
+  // take only the power-on reset.
+  logic rst_dp_status;
+
+  cdc_reset dp_status_reset (.clk(clk_dp), .reset_request(rst_ctl), .rst(rst_dp_status));
+
   dp_status datapath_status (
-    .clk_dp, .rst_dp, .stream_status(cluster_status), .side_events, .side_ready, .missing_pulse,
+    .clk_dp, .rst_dp, .rst_status(rst_dp_status), .stream_status(cluster_status), .side_events,
+    .side_ready, .missing_pulse,
     .settings_taken, .settings_frame, .frame_count, .run, .primed(&cluster_primed),
-    .snapshot_valid(dp_snapshot_source_valid), .snapshot_data(dp_snapshot_source),
-    .snapshot_ready(dp_snapshot_source_ready)
+    .delivered_sequence(dp_delivered_sequence), .snapshot_valid(dp_snapshot_source_valid),
+    .snapshot_data(dp_snapshot_source), .snapshot_ready(dp_snapshot_source_ready)
   );
 
-  cdc_handshake #(.WIDTH(STREAMS * 8 + 58)) dp_snapshot_crossing (
+  cdc_handshake #(.WIDTH(STREAMS * 8 + 59)) dp_snapshot_crossing (
     .source_clk(clk_dp), .source_rst(rst_dp),
     .source_valid(dp_snapshot_source_valid), .source_data(dp_snapshot_source),
     .source_ready(dp_snapshot_source_ready),

@@ -36,7 +36,8 @@ module registers (
   input  logic                                  settings_ready,
 
   input  logic                                  dp_snapshot_valid,
-  input  logic [dursey_pkg::STREAMS*8+57:0]     dp_snapshot_data,
+  input  logic [dursey_pkg::STREAMS*8+58:0]     dp_snapshot_data,
+  output logic                                  dp_delivered_sequence,
   input  logic                                  memory_snapshot_valid,
   input  logic [105:0]                          memory_snapshot_data,
   input  logic                                  host_snapshot_valid,
@@ -248,6 +249,15 @@ module registers (
   wire [11:0] snapshot_side_events = dp_snapshot_data[57:46];
   wire snapshot_missing = dp_snapshot_data[43];
   wire snapshot_taken = dp_snapshot_data[42];
+  wire snapshot_sequence = dp_snapshot_data[STREAMS*8+58];
+
+  // A datapath restart can repeat a snapshot that was already counted, so
+  // its events are taken only when its sequence bit is new.
+  wire snapshot_events = dp_snapshot_valid && snapshot_sequence != dp_delivered_sequence;
+
+  always_ff @(posedge clk_ctl or posedge rst_ctl)
+    if (rst_ctl) dp_delivered_sequence <= 1'b0;
+    else if (dp_snapshot_valid) dp_delivered_sequence <= snapshot_sequence;
 
   // settings hand-over to clk_dp
   logic commit_queued;
@@ -393,7 +403,7 @@ module registers (
   // sticky events; an event in the cycle of a clear is kept
   wire [5:0] event_set = {
     event_restart,
-    dp_snapshot_valid && snapshot_missing,
+    snapshot_events && snapshot_missing,
     event_slip,
     event_unlock,
     event_out_of_band,
@@ -403,7 +413,7 @@ module registers (
   wire clear_outputs = write_ok && word == ADDR_OUTPUT_EVENTS;
   wire [5:0] left_clear = clear_outputs ? reg_wdata[5:0] : 6'd0;
   wire [5:0] right_clear = clear_outputs ? reg_wdata[13:8] : 6'd0;
-  wire [11:0] output_set = dp_snapshot_valid ? snapshot_side_events : 12'd0;
+  wire [11:0] output_set = snapshot_events ? snapshot_side_events : 12'd0;
 
   always_ff @(posedge clk_ctl or posedge rst_ctl)
     if (rst_ctl) begin
@@ -423,7 +433,7 @@ module registers (
         logic [7:0] clear;
         clear = write_ok && in_status && stream_index == 4'(s) ? reg_wdata[7:0] : 8'd0;
         stream_status[s] <= (stream_status[s] & ~clear)
-                            | (dp_snapshot_valid ? snapshot_status[8*s +: 8] : 8'd0);
+                            | (snapshot_events ? snapshot_status[8*s +: 8] : 8'd0);
       end
     end
 
@@ -440,7 +450,7 @@ module registers (
       dp_clock_ok_previous <= dp_clock_ok;
       if (event_slip) slip_count <= slip_count + 32'd1;
       if (dp_clock_ok_previous && !dp_clock_ok) relock_count <= relock_count + 32'd1;
-      if (dp_snapshot_valid && snapshot_missing) missing_count <= missing_count + 32'd1;
+      if (snapshot_events && snapshot_missing) missing_count <= missing_count + 32'd1;
     end
 
   // a restart of an output side alone is no fault
