@@ -22,6 +22,9 @@ module playout
   input  logic                   frame_boundary,
   input  logic [2:0]             stream_enable,
   input  logic [2:0][31:0]       phase_increment,
+  input  logic [2:0][31:0]       phase_increment_next,
+  input  logic                   increment_switch,
+  input  logic                   factor_restart,
 
   input  logic [2:0]             entry_valid,
   input  playout_params_t [2:0]  entry_params,
@@ -99,8 +102,11 @@ module playout
   playout_factor u_factor (
     .clk          (clk),
     .rst          (rst),
+    .restart      (factor_restart),
     .request      (factor_request),
     .increment    (phase_increment),
+    .increment_next (phase_increment_next),
+    .increment_switch (increment_switch),
     .symbol_start (factor_start),
     .cp_len       (factor_cp),
     .phase_offset (factor_phase_offset),
@@ -155,9 +161,13 @@ module playout
     logic        next_phase_enable;
     logic [15:0] next_phase_offset;
 
-    assign entry_pop[t] = entry_valid[t] & ~next_valid;
+    // Until launch the next-symbol registers keep the symbol that has begun,
+    // so a restart can run its job again into the slot it plays from.
+    logic redo;
 
-    assign factor_request[t] = next_valid & ~next_ready;
+    assign entry_pop[t] = entry_valid[t] & ~next_valid & (running | ~playing[t]);
+
+    assign factor_request[t] = (next_valid | redo) & ~next_ready;
     assign factor_start[t] = next_start;
     assign factor_cp[t] = next_cp;
     assign factor_phase_offset[t] = next_phase_offset;
@@ -229,6 +239,7 @@ module playout
       if (rst) begin
         next_valid <= 1'b0;
         next_ready <= 1'b0;
+        redo <= 1'b0;
       end else begin
         if (entry_pop[t]) begin
           next_valid <= 1'b1;
@@ -236,8 +247,18 @@ module playout
         end else if (begin_symbol) begin
           next_valid <= 1'b0;
         end
-        if (factor_done[t])
+        if (factor_done[t]) begin
           next_ready <= 1'b1;
+          redo <= 1'b0;
+        end
+        // The idle start compare is a cycle old, so a symbol can still begin
+        // just after a restart, and its job is then run again.
+        if (factor_restart) begin
+          next_ready <= 1'b0;
+          redo <= begin_symbol || (!next_valid && mode != PLAY_NONE);
+        end else if (begin_symbol && !next_ready && !running) begin
+          redo <= 1'b1;
+        end
       end
 
     always_ff @(posedge clk) begin

@@ -7,6 +7,12 @@
 // carry, and the upper half runs each step one cycle after the lower half,
 // so neither half carries through more than 21 bits in a cycle. A symbol is
 // queued about 700 samples before it plays and a job takes 53 cycles.
+//
+// A committed set that is not yet in force reaches us as increment_next,
+// and while increment_switch is high the next frame boundary is the next
+// subframe start. A symbol whose stamp is below 16,384 then starts after
+// that boundary and takes the new increment. A restart
+// drops the job in progress, because its increment is no longer in force.
 module playout_factor
   import dursey_pkg::*;
 (
@@ -14,7 +20,10 @@ module playout_factor
   input  logic             rst,
 
   input  logic [2:0]       request,
+  input  logic             restart,
   input  logic [2:0][31:0] increment,
+  input  logic [2:0][31:0] increment_next,
+  input  logic             increment_switch,
   input  logic [2:0][14:0] symbol_start,
   input  logic [2:0][7:0]  cp_len,
   input  logic [2:0][15:0] phase_offset,
@@ -194,6 +203,8 @@ module playout_factor
       gain_direct <= 1'b0;
       gain_negative <= 1'b0;
       gain_top <= 1'b0;
+    end else if (restart) begin
+      gain_active <= 1'b0;
     end else if (state == LOOK_MIRROR) begin
       gain_active <= 1'b1;
       gain_direct <= 1'b1;
@@ -213,6 +224,9 @@ module playout_factor
       state <= IDLE;
       stream <= 2'd0;
       step <= 5'd0;
+      done <= 3'b000;
+    end else if (restart) begin
+      state <= IDLE;
       done <= 3'b000;
     end else begin
       done <= 3'b000;
@@ -259,6 +273,7 @@ module playout_factor
     end
 
   // operands and lower half
+  logic        after_boundary;
   logic [14:0] start_sample;
   logic [7:0]  start_cp;
   logic [15:0] body_sum;
@@ -266,10 +281,12 @@ module playout_factor
   // first body sample of the stream, modulo one subframe
   assign body_sum = 16'(start_sample) + 16'(start_cp);
 
+  assign after_boundary = increment_switch && !symbol_start[pick][14];
+
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
-        step_increment <= increment[pick];
+        step_increment <= after_boundary ? increment_next[pick] : increment[pick];
         start_sample <= symbol_start[pick];
         start_cp <= cp_len[pick];
         multiplier_gain <= gain[pick];

@@ -96,6 +96,7 @@ module dursey_top #(
   logic host_reset_request;
   logic slip_request;
   logic settings_valid;
+  logic settings_settled;
   logic dp_flush;
   logic dp_flush_done;
   logic [2:0] dp_state;
@@ -140,6 +141,7 @@ module dursey_top #(
   logic sample_ce_early;
   logic [14:0] subframe_pos_early;
   logic frame_boundary_early;
+  logic frame_tail_early;
   logic run_early;
   logic fs_event;
   logic run;
@@ -154,9 +156,10 @@ module dursey_top #(
   logic [1:0] side_ready;
 
   frame_timing timing (
-    .clk_dp, .rst_dp, .frame_sync_sampled, .primed(&cluster_primed && &side_ready), .settings_valid,
+    .clk_dp, .rst_dp, .frame_sync_sampled, .primed(&cluster_primed && &side_ready),
+    .settings_valid(settings_settled),
     .sample_ce, .frame_boundary, .sample_ce_early, .subframe_pos_early,
-    .frame_boundary_early, .run_early, .fs_event, .run, .frame_count,
+    .frame_boundary_early, .frame_tail_early, .run_early, .fs_event, .run, .frame_count,
     .playing_frame_gray, .slip_request, .missing_pulse
   );
 
@@ -169,6 +172,9 @@ module dursey_top #(
   logic [STREAMS*33-1:0] settings_send_data;
   logic settings_send_ready;
   logic [STREAMS-1:0][31:0] phase_increment_early;
+  logic increment_take_early;
+  logic increment_switch_early;
+  logic increment_restart_early;
   logic [STREAMS-1:0] stream_enable_early;
   logic settings_taken;
   logic [7:0] settings_frame;
@@ -186,8 +192,9 @@ module dursey_top #(
     .clk_dp, .rst_dp,
     .offer_valid(settings_offer_valid), .offer_data(settings_offer_data),
     .offer_ready(settings_offer_ready),
-    .run_early, .frame_boundary_early, .playing_frame(frame_count[7:0]),
-    .phase_increment_early, .stream_enable_early, .settings_valid,
+    .run_early, .frame_boundary_early, .frame_tail_early, .playing_frame(frame_count[7:0]),
+    .phase_increment_early, .increment_take_early, .increment_switch_early,
+    .increment_restart_early, .stream_enable_early, .settings_valid, .settings_settled,
     .taken(settings_taken), .taken_frame(settings_frame)
   );
 
@@ -225,6 +232,9 @@ module dursey_top #(
     (* keep *) logic [14:0] cluster_subframe_pos;
     (* keep *) logic cluster_frame_boundary;
     (* keep *) logic [2:0][31:0] cluster_phase_increment;
+    (* keep *) logic [2:0][31:0] cluster_phase_next;
+    (* keep *) logic cluster_increment_switch;
+    (* keep *) logic cluster_factor_restart;
     (* keep *) logic [2:0] cluster_stream_enable;
 
     // The cluster stays in reset until the stream settings have been taken,
@@ -246,13 +256,19 @@ module dursey_top #(
         cluster_subframe_pos <= '0;
         cluster_frame_boundary <= 1'b0;
         cluster_phase_increment <= '0;
+        cluster_phase_next <= '0;
+        cluster_increment_switch <= 1'b0;
+        cluster_factor_restart <= 1'b0;
         cluster_stream_enable <= '0;
       end else begin
         cluster_sample_ce <= sample_ce_early;
         cluster_run <= run_early;
         cluster_subframe_pos <= subframe_pos_early;
         cluster_frame_boundary <= frame_boundary_early;
-        cluster_phase_increment <= phase_increment_early[3*c +: 3];
+        if (increment_take_early) cluster_phase_increment <= phase_increment_early[3*c +: 3];
+        cluster_phase_next <= phase_increment_early[3*c +: 3];
+        cluster_increment_switch <= increment_switch_early;
+        cluster_factor_restart <= increment_restart_early;
         cluster_stream_enable <= stream_enable_early[3*c +: 3];
       end
 
@@ -279,7 +295,9 @@ module dursey_top #(
       .grids_written_gray(grids_written_gray[c]), .grids_released_gray(grids_released_gray[c]),
       .sample_ce(cluster_sample_ce), .run(cluster_run), .subframe_pos(cluster_subframe_pos),
       .frame_boundary(cluster_frame_boundary),
-      .phase_increment(cluster_phase_increment), .stream_enable(cluster_stream_enable),
+      .phase_increment(cluster_phase_increment), .phase_increment_next(cluster_phase_next),
+      .increment_switch(cluster_increment_switch), .factor_restart(cluster_factor_restart),
+      .stream_enable(cluster_stream_enable),
       .sample_i(cluster_i[c]), .sample_q(cluster_q[c]),
       .primed(cluster_primed[c]), .status(cluster_status[c])
     );

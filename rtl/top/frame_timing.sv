@@ -29,6 +29,7 @@ module frame_timing #(
   output logic        sample_ce_early,
   output logic [14:0] subframe_pos_early,
   output logic        frame_boundary_early,
+  output logic        frame_tail_early,
   output logic        run_early,
   output logic        fs_event,
   output logic        run,
@@ -42,6 +43,7 @@ module frame_timing #(
   localparam logic [3:0] LAST_SUBFRAME = 4'(FRAME_SAMPLES / SUBFRAME_SAMPLES - 1);
   localparam logic [14:0] ALIGN_POSITION = 15'(SUBFRAME_SAMPLES - START_LEAD / 3);
   localparam logic [14:0] PULSE_POSITION = ALIGN_POSITION - 15'd1;
+  localparam logic [14:0] TAIL_POSITION = 15'(SUBFRAME_SAMPLES - 1024);
 
   // pulse edge
   // The edge is taken between the I/O cell's flop and one more, a cycle
@@ -112,6 +114,12 @@ module frame_timing #(
       sample_ce_early <= (aligned || align) && next_phase == 2'd0;
       frame_boundary_early <= next_start;
     end
+
+  // last 1,024 samples of the frame, a cycle late, so still high in the
+  // boundary cycle
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) frame_tail_early <= 1'b0;
+    else frame_tail_early <= aligned && subframe == LAST_SUBFRAME && subframe_pos_early >= TAIL_POSITION;
 
   // slip, missing pulse and start
   logic slip_early;

@@ -7,10 +7,15 @@ module stream_settings (
   output logic                                  offer_ready,
   input  logic                                  run_early,
   input  logic                                  frame_boundary_early,
+  input  logic                                  frame_tail_early,
   input  logic [7:0]                            playing_frame,
   output logic [dursey_pkg::STREAMS-1:0][31:0]  phase_increment_early,
+  output logic                                  increment_take_early,
+  output logic                                  increment_switch_early,
+  output logic                                  increment_restart_early,
   output logic [dursey_pkg::STREAMS-1:0]        stream_enable_early,
   output logic                                  settings_valid,
+  output logic                                  settings_settled,
   output logic                                  taken,
   output logic [7:0]                            taken_frame
 );
@@ -22,16 +27,43 @@ module stream_settings (
   // the cycle after the boundary, as the settings themselves did before they
   // were copied. Status and validity are delayed by the same cycle, so they
   // too keep their old timing.
-  assign offer_ready = !run_early || frame_boundary_early;
+  //
+  // While playing, the increments are armed as soon as the offer arrives and
+  // go to the clusters ahead of the boundary, so that the rotation factor of
+  // a symbol after the boundary is worked out with them. A factor is worked
+  // out at most 701 samples ahead of its symbol, so an offer that arrives in
+  // the last 1,024 samples of a frame (frame_tail_early) waits for the next
+  // frame. While stopped the set is taken at once, the clusters work out the
+  // factors of their primed symbols again, and playout may not start until
+  // they are done.
+  logic pending;
 
-  wire take = offer_valid && offer_ready;
+  wire arm = offer_valid && !pending && (!run_early || !frame_tail_early);
+  wire take = run_early ? pending && frame_boundary_early : offer_valid;
+
+  assign offer_ready = take;
+
+  // A restart runs at most one factor job per stream before launch, 53
+  // cycles each.
+  localparam logic [7:0] SETTLE_CYCLES = 8'd255;
 
   logic take_delayed;
+  logic [7:0] settle_count;
+  logic settled;
+
+  // An offer that waits while stopped holds the start too, because it may
+  // be taken in the very cycle that decides the start.
+  assign settings_settled = settled && !(offer_valid && !run_early);
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
       phase_increment_early <= '0;
       stream_enable_early <= '0;
+      pending <= 1'b0;
+      increment_switch_early <= 1'b0;
+      increment_restart_early <= 1'b0;
+      settle_count <= '0;
+      settled <= 1'b0;
       take_delayed <= 1'b0;
       settings_valid <= 1'b0;
       taken <= 1'b0;
@@ -39,15 +71,27 @@ module stream_settings (
     end else begin
       take_delayed <= take;
       taken <= take_delayed;
-      if (take)
-        for (int s = 0; s < STREAMS; s++) begin
+      pending <= (pending || arm) && !take;
+      increment_switch_early <= pending && frame_tail_early && !take;
+      increment_restart_early <= take && !run_early;
+      if (arm)
+        for (int s = 0; s < STREAMS; s++)
           phase_increment_early[s] <= offer_data[33*s +: 32];
+      if (take)
+        for (int s = 0; s < STREAMS; s++)
           stream_enable_early[s] <= offer_data[33*s + 32];
-        end
       if (take_delayed) begin
         settings_valid <= 1'b1;
         taken_frame <= playing_frame;
       end
+
+      if (take && !run_early)
+        settle_count <= SETTLE_CYCLES;
+      else if (settle_count != '0)
+        settle_count <= settle_count - 8'd1;
+      settled <= settings_valid && settle_count == '0 && !(take && !run_early);
     end
+
+  assign increment_take_early = take_delayed;
 
 endmodule

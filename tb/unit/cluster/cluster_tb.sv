@@ -39,6 +39,7 @@ module cluster_tb;
   logic [14:0] subframe_pos = '0;
   logic frame_boundary = 1'b0;
   logic [2:0][31:0] phase_increment = '0;
+  logic factor_restart = 1'b0;
   logic [2:0] stream_enable = 3'b111;
 
   logic [2:0][11:0] sample_i;
@@ -52,6 +53,7 @@ module cluster_tb;
     .desc_wr_en, .desc_wr_stream, .desc_wr_addr, .desc_wr_data,
     .grids_written_gray, .grids_released_gray,
     .sample_ce, .run, .subframe_pos, .frame_boundary, .phase_increment, .stream_enable,
+    .phase_increment_next(phase_increment), .increment_switch(1'b0), .factor_restart,
     .sample_i, .sample_q, .primed, .status
   );
 
@@ -261,8 +263,13 @@ module cluster_tb;
   longint run_cycle = -1;
   int enables_since_run = 0;
 
+  // +restart_at_run restarts the factor jobs as run rises, which leaves
+  // them outstanding at launch and must fail.
+  bit restart_at_run;
+
   always @(posedge clk_dp) begin
     dp_cycle <= dp_cycle + 1;
+    factor_restart <= 1'b0;
     if (rst_dp) begin
       phase <= 0;
       sample_ce <= 1'b0;
@@ -280,6 +287,7 @@ module cluster_tb;
         if (next_count % FRAME == 0 && primed && !run) begin
           run <= 1'b1;
           run_cycle <= dp_cycle + 1;
+          factor_restart <= restart_at_run;
         end
       end else begin
         frame_boundary <= 1'b0;
@@ -543,6 +551,46 @@ module cluster_tb;
     end
   endtask
 
+  // factor job lead
+  // A set committed for a frame boundary reaches the cluster 1,024 samples
+  // before it, so every rotation factor must be worked out at most 701
+  // samples ahead of its symbol, as the scheduler's walker shows a symbol
+  // to playout only that far ahead. At launch no job may be outstanding.
+  // +lead_limit lowers the limit to see the check fail.
+  int lead_limit = 701;
+  int worst_lead = -1;
+  int lead_jobs = 0;
+  int lead_failures = 0;
+
+  always @(posedge clk_dp) begin
+    automatic logic [2:0] request = dut.u_playout.factor_request;
+    automatic int pick = request[0] ? 0 : request[1] ? 1 : 2;
+    automatic int lead;
+    if (dut.u_playout.launch && |request) begin
+      lead_failures++;
+      report($sformatf("launch with rotation factors outstanding (request %03b)", request));
+    end
+    if (dut.u_playout.running && dut.u_playout.u_factor.state == 0 && |request
+        && !dut.u_playout.factor_restart) begin
+      lead = (int'(dut.u_playout.factor_start[pick]) - int'(dut.u_playout.position) + SUBFRAME_SAMPLES)
+             % SUBFRAME_SAMPLES;
+      lead_jobs++;
+      if (lead > worst_lead) worst_lead = lead;
+      if (lead > lead_limit) begin
+        lead_failures++;
+        report($sformatf("stream %0d rotation factor worked out %0d samples ahead of its symbol, limit %0d",
+                         pick, lead, lead_limit));
+      end
+    end
+  end
+
+  task automatic check_lead();
+    $display("%s: factor jobs %0d, longest lead %0d samples (limit %0d)", name, lead_jobs,
+             worst_lead, lead_limit);
+    if (lead_jobs == 0) report("no factor job seen while running");
+    else if (lead_failures == 0) passed++;
+  endtask
+
   // run control
   int limit_samples;
   int compare_samples;
@@ -552,6 +600,8 @@ module cluster_tb;
 
     if (!$value$plusargs("name=%s", name)) name = "tb-cluster";
     void'($value$plusargs("max_reports=%d", max_reports));
+    void'($value$plusargs("lead_limit=%d", lead_limit));
+    restart_at_run = $test$plusargs("restart_at_run");
     expect_underrun = $test$plusargs("expect_underrun");
     if ($value$plusargs("output_delay=%d", output_delay))
       $display("%s: output delay %0d sample enables instead of %0d, for diagnosis only", name,
@@ -622,6 +672,7 @@ module cluster_tb;
              longest_wait);
     report_margins();
     report_offset();
+    check_lead();
     finish_run();
   end
 

@@ -30,6 +30,9 @@ module control_ooc (
   output logic [dursey_pkg::CLUSTERS-1:0][14:0] cluster_subframe_pos,
   output logic [dursey_pkg::CLUSTERS-1:0]       cluster_frame_boundary,
   output logic [dursey_pkg::STREAMS-1:0][31:0]  cluster_phase_increment,
+  output logic [dursey_pkg::STREAMS-1:0][31:0]  cluster_phase_next,
+  output logic [dursey_pkg::CLUSTERS-1:0]       cluster_increment_switch,
+  output logic [dursey_pkg::CLUSTERS-1:0]       cluster_factor_restart,
   output logic [dursey_pkg::STREAMS-1:0]        cluster_stream_enable,
   output logic                                  left_sample_ce,
   output logic                                  right_sample_ce,
@@ -170,16 +173,19 @@ module control_ooc (
   logic sample_ce_early;
   logic [14:0] subframe_pos_early;
   logic frame_boundary_early;
+  logic frame_tail_early;
   logic run_early;
+  logic settings_settled;
   logic fs_event;
   logic run;
   logic [31:0] frame_count;
   logic missing_pulse;
 
   frame_timing timing (
-    .clk_dp, .rst_dp, .frame_sync_sampled, .primed(&cluster_primed && &side_ready), .settings_valid,
+    .clk_dp, .rst_dp, .frame_sync_sampled, .primed(&cluster_primed && &side_ready),
+    .settings_valid(settings_settled),
     .sample_ce, .frame_boundary, .sample_ce_early, .subframe_pos_early,
-    .frame_boundary_early, .run_early, .fs_event, .run, .frame_count,
+    .frame_boundary_early, .frame_tail_early, .run_early, .fs_event, .run, .frame_count,
     .playing_frame_gray, .slip_request, .missing_pulse
   );
 
@@ -191,6 +197,9 @@ module control_ooc (
   logic [STREAMS*33-1:0] settings_send_data;
   logic settings_send_ready;
   logic [STREAMS-1:0][31:0] phase_increment_early;
+  logic increment_take_early;
+  logic increment_switch_early;
+  logic increment_restart_early;
   logic [STREAMS-1:0] stream_enable_early;
   logic settings_taken;
   logic [7:0] settings_frame;
@@ -208,8 +217,9 @@ module control_ooc (
     .clk_dp, .rst_dp,
     .offer_valid(settings_offer_valid), .offer_data(settings_offer_data),
     .offer_ready(settings_offer_ready),
-    .run_early, .frame_boundary_early, .playing_frame(frame_count[7:0]),
-    .phase_increment_early, .stream_enable_early, .settings_valid,
+    .run_early, .frame_boundary_early, .frame_tail_early, .playing_frame(frame_count[7:0]),
+    .phase_increment_early, .increment_take_early, .increment_switch_early,
+    .increment_restart_early, .stream_enable_early, .settings_valid, .settings_settled,
     .taken(settings_taken), .taken_frame(settings_frame)
   );
 
@@ -224,13 +234,19 @@ module control_ooc (
         cluster_subframe_pos[c] <= '0;
         cluster_frame_boundary[c] <= 1'b0;
         cluster_phase_increment[3*c +: 3] <= '0;
+        cluster_phase_next[3*c +: 3] <= '0;
+        cluster_increment_switch[c] <= 1'b0;
+        cluster_factor_restart[c] <= 1'b0;
         cluster_stream_enable[3*c +: 3] <= '0;
       end else begin
         cluster_sample_ce[c] <= sample_ce_early;
         cluster_run[c] <= run_early;
         cluster_subframe_pos[c] <= subframe_pos_early;
         cluster_frame_boundary[c] <= frame_boundary_early;
-        cluster_phase_increment[3*c +: 3] <= phase_increment_early[3*c +: 3];
+        if (increment_take_early) cluster_phase_increment[3*c +: 3] <= phase_increment_early[3*c +: 3];
+        cluster_phase_next[3*c +: 3] <= phase_increment_early[3*c +: 3];
+        cluster_increment_switch[c] <= increment_switch_early;
+        cluster_factor_restart[c] <= increment_restart_early;
         cluster_stream_enable[3*c +: 3] <= stream_enable_early[3*c +: 3];
       end
   end
