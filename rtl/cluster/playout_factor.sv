@@ -273,6 +273,7 @@ module playout_factor
     end
 
   // operands and lower half
+  logic [2:0]  early_stamp;
   logic        after_boundary;
   logic [14:0] start_sample;
   logic [7:0]  start_cp;
@@ -281,7 +282,8 @@ module playout_factor
   // first body sample of the stream, modulo one subframe
   assign body_sum = 16'(start_sample) + 16'(start_cp);
 
-  assign after_boundary = increment_switch && !symbol_start[pick][14];
+  assign early_stamp = {!symbol_start[2][14], !symbol_start[1][14], !symbol_start[0][14]};
+  assign after_boundary = increment_switch && early_stamp[pick];
 
   always_ff @(posedge clk) begin
     case (state)

@@ -37,7 +37,7 @@ MUTANTS = [
      "event_lost <= active_previous && !active;", "event_lost <= 1'b0;",
      "EVENTS after the loss"),
     ("top_control", "rtl/top/stream_settings.sv",
-     "assign offer_ready = !run_early || frame_boundary_early;", "assign offer_ready = 1'b1;",
+     "wire take = run_early ? pending && frame_boundary_early : offer_valid;", "wire take = offer_valid;",
      "phase increments changed away from a frame boundary"),
     ("top_control", "rtl/top/registers.sv",
      "events <= (events & ~event_clear) | event_set;", "events <= events | event_set;",

@@ -15,6 +15,7 @@ module tb_frame_timing;
   logic sample_ce_early;
   logic [14:0] subframe_pos_early;
   logic frame_boundary_early;
+  logic frame_tail_early;
   logic run_early;
   logic [2:0] early_seen = '0;
   logic [14:0] subframe_pos = '0;

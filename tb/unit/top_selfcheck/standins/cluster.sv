@@ -49,9 +49,10 @@ module cluster (
       primed <= 1'b1;
       if (sample_ce && run) begin
         sample_i <= {3{subframe_pos[11:0] ^ {9'd0, subframe_pos[14:12]} ^ checksum[11:0]}}
-                    ^ {phase_increment[2][31:20], phase_increment[1][31:20], phase_increment[0][31:20]};
+                    ^ {phase_increment[2][31:20], phase_increment[1][31:20], phase_increment[0][31:20]}
+                    ^ {phase_increment_next[2][31:20], phase_increment_next[1][31:20], phase_increment_next[0][31:20]};
         sample_q <= {{11'd0, stream_enable[2]}, {11'd0, stream_enable[1]}, {11'd0, stream_enable[0]}}
-                    ^ {3{11'd0, frame_boundary}};
+                    ^ {3{11'd0, frame_boundary}} ^ {3{11'd0, increment_switch ^ factor_restart}};
       end
     end
 
