@@ -424,8 +424,8 @@ lock of the system PLL, and the host can reset parts of it through
      - everything, the registers included
      - registers at their reset values, replay off, a new host session
    * - ``COMMAND.memory_reset``
-     - SDRAM controller and grid fetch, then a datapath restart
-     - SDRAM content kept, ``NOT_READY`` for a memory command in flight
+     - SDRAM controller and grid fetch, once every host write answered ``OK`` is in the SDRAM, then a datapath restart
+     - SDRAM content kept with every write answered ``OK``, ``NOT_READY`` for a memory command in flight
    * - ``COMMAND.host_reset``
      - host port only
      - a new session number, replay untouched

@@ -964,7 +964,7 @@ restart, a memory reset or a host port reset leaves them as they were.
      - restarts the datapath as after a relock
    * - 2
      - ``memory_reset``
-     - resets the SDRAM controller and grid fetch, and restarts the datapath
+     - stops host writes and waits until every write answered ``OK`` is in the SDRAM (about 2 us at most), then resets the SDRAM controller and grid fetch, and restarts the datapath. The command is answered at once. A memory write that has not had its last word taken when the writes stop is answered ``NOT_READY``.
    * - 3
      - ``host_reset``
      - resets the host port
@@ -1026,7 +1026,7 @@ restart, a memory reset or a host port reset leaves them as they were.
      - a reference measurement fell outside its band
    * - 2
      - ``dac_unlock``
-     - the DAC PLL lost lock while the reference was good
+     - the DAC PLL lost lock and the reference stayed good for 48 ``clk_ctl`` cycles after it (0.8 us), so a reference that stops sets ``reference_lost`` alone
    * - 3
      - ``slip``
      - a frame-sync pulse arrived off the frame grid
@@ -1071,19 +1071,58 @@ Stream settings
 
 ``PHASE_INCREMENT[s]`` and ``STREAM_ENABLE`` are written into a pending
 set that the datapath does not see. Writing ``COMMAND.commit`` copies the
-whole pending set into the committed set and hands it to the datapath,
-which takes it at the next frame boundary while playing. A datapath that
+whole pending set into the committed set and hands it to the datapath.
+While playing, a set that reaches the datapath before the last 1,024
+samples (33.3 us) of a frame is taken at the end of that frame, and one
+that arrives later is taken at the end of the next frame. A datapath that
 is stopped, which means priming or primed and waiting for the frame-sync
 pulse, takes it at once. A datapath held in reset (replay off, reference
 bad or restarting) takes it when it next starts. All twelve streams
-therefore change in the same frame, and the new values apply from the
-second ``clk_dp`` cycle of that frame.
-A stream whose enable bit is clear plays zeros. An enable change applies
-from the second sample of the frame where the set is taken, so the first
-sample is still played with the old enable. Whether a stream is fetched at all is decided by the
-enable flag of its playlist table entry. After every datapath restart the
+therefore change in the same frame. After every datapath restart the
 committed set is handed over again before priming, so the settings
 survive a relock.
+
+Every symbol is rotated with the increment of the set in force at its
+first sample. The symbol that starts on the boundary where a set is taken
+therefore already has the new increment, and a symbol that started before
+it keeps the old one to its end. Because the rotation factors of the
+primed symbols are worked out again after a take while stopped, playout
+never starts within 255 ``clk_dp`` cycles (2.77 us) of such a take. A set
+taken that close to the frame-sync pulse's start boundary, as a commit in
+the pulse's lead always is, moves the start to the next pulse, one frame
+later.
+
+Two enables decide what a stream does. The enable flag of its playlist
+table entry decides whether it is fetched at all, and its
+``STREAM_ENABLE`` bit only whether its samples reach the output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Playlist flag
+     - ``STREAM_ENABLE`` bit
+     - The stream
+   * - set
+     - set
+     - is fetched, computed and played
+   * - set
+     - clear
+     - is fetched and computed exactly as if enabled, so it stays in step, and plays zeros
+   * - clear
+     - set or clear
+     - is never fetched, plays zeros, and priming does not wait for it
+
+An enable change applies from the second sample of the frame where the
+set is taken, so the first sample is still played with the old enable.
+A stream switched on by a commit therefore plays its playlist in step
+with the others from that frame. ``STREAM_STATUS`` reports underruns and
+frame-length faults of every stream whose playlist flag is set, whatever
+its ``STREAM_ENABLE`` bit. A stream whose flag a playlist swap clears
+plays every symbol fetched for the old playlist and then zeros, and is no
+longer judged once it has nothing left to play. A stream whose flag a
+swap sets starts its first symbol at the first sample of the swap frame,
+in step with the others, or at the next frame boundary with an underrun
+if its first symbol is not ready by then.
 
 ``SETTINGS_STATUS.settings_frame`` gives ``FRAME_COUNT`` bits 7:0 of the
 frame where the datapath last took the committed set, which is 0 after a
@@ -1192,8 +1231,8 @@ When requests meet
      - The write changes only the pending set and takes effect with the next commit. The set on its way is held apart and does not change.
    * - ``commit`` written while the previous commit still waits for its frame boundary
      - The second commit waits until the first is taken, then copies the pending set as it is at that moment, and is taken at a later boundary. Every commit is taken in a frame of its own, and ``settings_frame`` shows the last.
-   * - ``commit`` written less than about 1 us before a frame boundary
-     - The set is taken at that boundary or at the next one, for all streams alike. ``settings_frame`` tells which.
+   * - ``commit`` written about 33 us before a frame boundary
+     - A set that reaches the datapath before the frame's last 1,024 samples is taken at that boundary, and a later one at the next boundary. The crossing adds well under 0.1 us, so a commit written within about 0.1 us of that point may be taken at either, for all streams alike. ``settings_frame`` tells which.
    * - An event and its write-one-to-clear in the same ``clk_ctl`` cycle
      - The event wins and the bit stays set.
    * - A repeated command, or two commands to one register inside the host's window

@@ -86,7 +86,10 @@ The I/O cells and the byte register delay the line by three ``RXC`` cycles.
 After ``rst_eth_rx`` ends, the receive side therefore ignores anything it sees
 in its first three cycles and skips that frame whole, and takes the first
 frame whose preamble is sampled on the first ``RXC`` edge after the reset
-ends.
+ends. A frame may lose any number of its seven preamble octets on the way,
+as IEEE 802.3 clause 35 allows, so the receive side starts a frame on its
+SFD (0xD5) whether or not 0x55 octets came before it. A frame whose first
+octet is neither is dropped.
 
 Receive FIFO
 ------------

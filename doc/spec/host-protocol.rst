@@ -41,7 +41,7 @@ from a frame that was cut short or corrupted.
      - A frame is passed on when
      - Counter on failure
    * - Preamble
-     - its preamble started after the port's reset ended
+     - its preamble, or its SFD where ``RX_CTL`` rises on the SFD with no preamble octet before it, started after the port's reset ended
      - none
    * - Length
      - it is 64 to 1,518 bytes long, FCS included
@@ -435,7 +435,9 @@ touched. The receive side takes the first frame whose preamble starts
 after the reset has ended, and drops a frame that was already arriving.
 
 A reset of the memory side alone (``COMMAND.memory_reset``, for example)
-leaves the port and its session running. A memory command that finds the
+leaves the port and its session running. It starts only once every write
+answered ``OK`` is in the SDRAM, because ``OK`` means that the command has
+executed. A memory command that finds the
 memory side in reset, or meets the reset while it runs, is answered
 ``NOT_READY`` and does not use up its sequence number, and the port never
 waits on a handshake with a side in reset. The register block is reset
