@@ -398,12 +398,13 @@ module grid_fetch #(
           default: eligible[s] <= 1'b0;
         endcase
         release_flag[s] <= released_seen[s] != released_count[s] && !clear_all;
-        // A parked walk takes the new base one frame ahead of the swap frame. A walk
+        // A parked walk takes the new base one frame ahead of the swap frame, and not
+        // in the cycle after the swap is latched, when rebase_window is stale. A walk
         // that entered the swap frame on the old base before the swap was latched,
         // or while its operation was in flight, waits at its slot read and takes the
         // new base at once.
         rebase_flag[s] <= behind_swap
-                          && ((phase[s] == P_PARKED && rebase_window)
+                          && ((phase[s] == P_PARKED && rebase_window && base_seen == current_base)
                               || (phase[s] == P_SLOT && at_swap_frame[s]));
       end
     end
