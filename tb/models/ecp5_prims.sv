@@ -206,6 +206,14 @@ module EHXPLLL #(
     end
   end
 
+  // A loss of lock with the reference running on, as supply noise can
+  // cause. The VCO runs free and locks again as after a start.
+  task automatic lose_lock();
+    locked <= 1'b0;
+    steady_edges = 0;
+    lock_target = $urandom_range(lock_max, lock_min);
+  endtask
+
   // VCO ticks
   initial begin
     tick_count = $urandom_range(4095, 0);

@@ -616,6 +616,11 @@ module tb_top;
         note("reference running");
       end
       "ref_scale": clocks.scale_reference(value[1]);
+      "dac_unlock": begin
+        dut.dac_pll.pll.lose_lock();
+        arm_mute($realtime, $realtime + 2000.0);
+        note("DAC PLL out of lock with the reference running");
+      end
       "ref_ppm": clocks.set_reference(value[1], value[2]);
       "osc_ppm": clocks.set_oscillator(value[1], value[2]);
       "osc_stop": begin
