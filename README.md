@@ -59,20 +59,22 @@ and pytest with pip where they are missing and fails if a tool is missing.
 ## Status
 
 This is the grade-7 work toward release 2.0. Release 1.0 (tag `v1.0`,
-commit `9a77276`) closed at speed grade 8. The grade-7 design is complete,
-every unit meets its out-of-context target at grade 7 but the memory side
-as a whole, and every unit is within a tenth of its release-1.0 size, but
-closure of the whole design at grade 7 has not been shown yet. Run 14
-routed seeds 1, 3 and 4: `clk_dp` (102.16 to 116.05 MHz) and `clk_sys`
-(130.24 to 138.91 MHz) met on all three and every post-route check
-passed, but `clk_eth_rx` missed on all three, at 112.15 to 122.52 MHz
-(runs/pnr-14-grade7.md; run 13 did not finish routing,
-runs/pnr-13-grade7.md). The test figures come from
-`.ci/run` on a clean clone of commit `fe38511` with an empty `HOME`:
-45 checks passed, none failed, in 12 min 22 s. The release checks
-outside CI ran on commits `4631c69` and `9938f5e`
-(runs/release-checks.md). The grade-8 figures of release 1.0 are in
-runs/pnr-10-grade8.md.
+commit `9a77276`) closed at speed grade 8. The grade-7 design is complete
+and carries the mends of the stream enables, the rotation factor at a
+settings change, short frames, the memory reset after acknowledged
+writes, frames that start on the SFD, the DAC unlock decision and the
+datapath events kept over a restart. Closure of the whole design at grade
+7 has not been shown. Run 15, on commit `95250f6`, met every clock and
+every post-route check on seed 4, but the committed seed 1 missed
+`clk_eth_rx` at 123.02 MHz against 125 MHz; seed 2 had not finished
+routing and seed 3 stalled in the placer (runs/pnr-15-grade7.md). Two RTL
+commits after `95250f6` (`7c3ebeb`, `3734a06`) are not laid out yet. The
+test figures come from `.ci/run` on a clean clone of commit `fe38511`
+with an empty `HOME`: 45 checks passed, none failed, in 12 min 22 s; the
+checks added since then are listed in doc/verification-top.rst. The
+release checks outside CI ran on commits `4631c69` and `9938f5e`
+(runs/release-checks.md) and have not been repeated on the mended design.
+The grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
 
 ### Met
 
@@ -149,18 +151,28 @@ runs/pnr-10-grade8.md.
 
 ### Open
 
-- Closure of the whole design at grade 7: the release runs had not
-  finished routing (known issues), so release 2.0 is not made.
+- Closure of the whole design at grade 7 (known issues), so release 2.0
+  is not made.
+- Top-level cases for the memory reset after acknowledged writes, a frame
+  that starts on the SFD and a late pulse are not in CI yet; those mends
+  are checked by the host port's own bench and the control self-check.
 - The per-stream Doppler offset is not started.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Closure at grade 7 | not shown. On the release-1.0 netlist at grade 7 (run 11) `clk_sys` missed on every seed (115.6 to 121.8 MHz) on a block RAM read without its output register, and `clk_dp` on two of four (89.9 and 91.8 MHz) on broadcasts from the middle of the die; both causes are removed in the grade-7 design. On the grade-7 design router1 had not converged when this was written: run 13 still had 3,300 to 5,600 overused wires after two hours on three seeds, and its seed 2 stalled in the placer's legalisation; run 14, with per-cluster reset registers, routed its seeds 1, 3 and 4 in 103 to 130 minutes: `clk_dp` (102.16 to 116.05 MHz) and `clk_sys` (130.24 to 138.91 MHz) met and every post-route check passed at grade 7, but `clk_eth_rx` missed at 112.15 to 122.52 MHz, on receive logic pulled from the RGMII pins towards the receive FIFO's block RAMs, which the floorplan puts near the middle of the die. A placement trial with those block RAMs beside the pins raised the placer's `clk_eth_rx` estimate from 80.9 to 149.5 MHz but lowered `clk_sys` from 108.0 to 76.1 MHz, so the move needs a register stage between the receive parser and its `clk_sys` consumers as well; that is the next step (runs/pnr-13-grade7.md, runs/pnr-14-grade7.md). The congestion sits in the middle of the die |
+| Closure at grade 7 | not shown. Run 15 (commit `95250f6`, runs/pnr-15-grade7.md) met every clock and post-route check on seed 4 (`clk_eth_rx` 127.02 MHz), but the committed seed 1 missed `clk_eth_rx` at 123.02 MHz, on the receive path of run 14: receive logic pulled from the RGMII pins towards the receive FIFO's block RAMs near the middle of the die. Seed 2 had not finished router1 after three hours and seed 3 stalled in the static placer's strict legalisation, as run 13's seed 2 did. A placement trial with those block RAMs beside the pins raised the placer's `clk_eth_rx` estimate from 80.9 to 149.5 MHz but lowered `clk_sys` from 108.0 to 76.1 MHz, so the move needs a register stage between the receive parser and its `clk_sys` consumers as well; that is the next step (runs/pnr-14-grade7.md). The RTL commits `7c3ebeb` and `3734a06`, after the laid-out commit, need a run of their own |
+| Grid fetch out of context | after the short-frame mend the fetch reaches 163.69 MHz on its committed seed 1 at grade 7 against 166 MHz (169.49 to 177.37 on seeds 2 to 4), on a drain path (`drain_slot` to `out_final`) that the mend did not touch; the placement moved |
+| Two playlist bases before a swap | `swap_pending` drops for one `clk_sys` cycle between the two swaps, so a status snapshot can show it clear for about 0.1 us while the later base still waits (doc/interface.rst). No test writes two bases before the first swap |
+| Settings take point | a set that reaches the datapath in the last 1,024 samples of a frame is taken a frame later, and a take while stopped within 2.77 us of the start moves the start to the next pulse, because the rotation factors of the primed symbols are worked out again (doc/interface.rst). The bound of 701 samples between a factor job and its symbol is asserted in `tb-cluster` only, and no case commits within 33 us of a boundary |
+| Memory reset | the reset waits for the host write buffer to drain and has no time-out, so a hung SDRAM controller would hold the reset and the datapath restart. A system PLL loss of lock resets at once and can lose up to 512 acknowledged bytes, with a new host session |
+| DAC unlock | a lock loss is recorded 0.8 us late, after the reference has been seen good for 48 `clk_ctl` cycles. A reference that leaves its band and makes the PLL lose lock before the 1 ms measurement ends is recorded as `dac_unlock` as well as `reference_out_of_band` |
+| Parked streams | a park reaches the clusters 2 to 4 us after the table read, a settle time estimated from the ring loader's head pass and not measured. A stream listed again during priming, a retire followed by a rejoin at the next swap, and a late join are not tested |
+| Short frames | a stream with short frames takes a new playlist up to two frames before the others, at a slot that may be inside its frame. Its `GRID_WAIT_WORST` can read high, because its ring never fills |
 | Doppler offset | not started; it follows release 2.0 |
 | Memory side out of context | `memory_core` reaches 162.2 and 156.6 MHz on seeds 1 and 2 at grade 7 against the 166 MHz that leaves a unit a third above `clk_sys` (runs/memory-ooc.md). Three attempts were made: the SDRAM command decided a cycle ahead, the block RAM reads taken from the DP16KD output register, and the fetch's selects registered ahead. The controller with host access alone reaches 168.9 to 174.8 MHz and the fetch alone 169.4 MHz, but together the controller's choice through the fetch's issue into the write buffer's read-ahead address (6.16 ns), and the fetch's staging write enable into its allocation (6.39 ns), are left |
-| Congestion in the middle of the die | router2's heat map of the grade-7 design still puts the worst 8 by 8 blocks in the middle, at x 64 to 79, y 40 to 55, over the grid rings of clusters 2 and 3 and the memory side's outputs, after the ring-port stages and the per-cluster copies moved into their quadrants. The most congested net is `cluster_reset`, the one combinational reset of all four clusters; per-cluster registered copies of it are the next step (runs/pnr-13-grade7.md) |
+| Congestion in the middle of the die | router2's heat map of the grade-7 design puts the worst 8 by 8 blocks in the middle, at x 64 to 79, y 40 to 55, over the grid rings of clusters 2 and 3 and the memory side's outputs (runs/pnr-13-grade7.md). router1 took 2,089 to 8,843 s on the seeds of run 15 that finished |
 | Hold | `flow/hold_report.py` checks hold after routing because nextpnr-ecp5 does not. Pips without a timing figure count as zero delay, the global tree skew is an assumed 0.2 ns, and the least slack at grade 7, a flip-flop into a DP16KD data input, is 0.002 ns after that allowance |
 | Assumed interface figures | PLL phase error (including the DAC PLL's input-to-output phase with internal feedback at the frame-sync capture, 0.5 ns either way), clock-tree skew, DELAYG tap spread (RGMII), the ODDRX2F skew at grade 7, package and board skews (DAC, frame sync), the ECLKSYNCB, CLKDIVF, bridge, DCCA and STOP figures of the edge-clock crossings, and the edge clock's own grade-7 limit (the gearing cell's pulse width is applied to the whole path) are assumed, each with the margin that covers it in its document. The 40/60 split of an odd PLL divider is the bench model's, not a device figure, and no output uses an odd divider since release 2.0 |
 | Unit sizes against the customer's estimates | IFFT engine 6,671 LUT4 against 6,500, cluster front 1,196 against 1,000, scheduler 1,172 against 600, playout stage 1,977 against 1,800, memory side 6,275 against 3,500, host port 3,769 against 3,000, and 3 EBRs more per cluster than planned (window table, suffix store, descriptor store). Every unit is within a tenth of release 1.0, the IFFT engine's flip-flops only 26 cells under that limit |
