@@ -308,6 +308,10 @@ run side by side.
      - ``cluster-mix`` with stream 4 looping three records, 311,296
      - stream 4 loops a slot of three 1,024-point records that carries the end-of-frame mark (3,304 samples). The device must prime and play every stream, the other streams exactly, and stream 4 must loop on across the frame boundary with ``frame_length`` and no ``underrun``. Compared for 8,192 periods from the start and 8,192 periods either side of frame 1
      - yes
+   * - ``tb-top-dac-unlock``
+     - ``cluster-mix``, 4,096
+     - the DAC reference stopped while playing must give ``EVENTS`` 0x21 (``reference_lost`` and ``restart``, no ``dac_unlock``), and after a restart a DAC PLL lock loss with the reference running, which the bench's PLL model makes on its own, must give 0x24; the outputs must mute both times
+     - yes
    * - ``tb-top-framesync``
      - ``cluster-mix``, 311,296
      - a pulse 3,000 samples late (the boundary bridged and counted missing, playout compared past it, then a slip), a pulse 145 samples early (a slip), each restart compared from the start of the playlist
