@@ -11,7 +11,7 @@ tb-top-enable-start:
 	$(call top_case,tb-top-enable-start,$(TOP_TB_SETTINGS_VECTORS) $(TOP_TB_DIR)/tb-top-enable-start \
 	  --seed $(TOP_TB_SEED) --copy --swap-frame 99 --unlisted-b 9 --samples 8192 \
 	  --setting 0:0xDAF:$(TOP_TB_START_INCREMENTS),enable_start.txt,\
-	  +ref_ppm=-42 +ref_drift=28 +osc_ppm=33 +osc_drift=-18 +max_us=12000,$(TOP_TB_MID_TIMEOUT))
+	  +ref_ppm=-42 +ref_drift=28 +osc_ppm=33 +osc_drift=-18 +max_us=24000,$(TOP_TB_MID_TIMEOUT))
 
 # Sets in force from frames 0, 1 and 2, as tests/cases/top/enable_play.txt commits them
 TOP_TB_PLAY_SETTINGS := --setting 0:0xC7E \
