@@ -73,6 +73,10 @@ module sdram_phy_harness (
   logic [31:0] window_cycles;
   logic [7:0]  swap_frame;
   logic        swap_pending;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        write_held;
+  logic [11:0] walks_parked;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   memory_top memory (
     .clk_sys, .clk_mem_read, .rst_sys,
@@ -81,7 +85,7 @@ module sdram_phy_harness (
     .sdram_b_clk, .sdram_b_cke, .sdram_b_cs_n, .sdram_b_ras_n, .sdram_b_cas_n, .sdram_b_we_n,
     .sdram_b_ba, .sdram_b_addr, .sdram_b_dqm, .sdram_b_dq,
     .host_wr_valid(chain[0]), .host_wr_ready, .host_wr_addr(chain[24:1]), .host_wr_data(chain[88:25]),
-    .host_wr_last(chain[89]), .write_hold(1'b0), .write_held(), .host_rd_valid(chain[90]), .host_rd_ready, .host_rd_addr(chain[114:91]),
+    .host_wr_last(chain[89]), .write_hold(1'b0), .write_held, .host_rd_valid(chain[90]), .host_rd_ready, .host_rd_addr(chain[114:91]),
     .host_rd_len(chain[122:115]), .host_rd_data_valid, .host_rd_data, .host_rd_data_last,
     .replay_enable(chain[123]), .playlist_base(chain[150:124]), .base_update(chain[151]),
     .playing_frame_gray(chain[159:152]), .dp_flush(chain[160]), .dp_flush_done,
@@ -89,7 +93,7 @@ module sdram_phy_harness (
     .desc_wr_en, .desc_wr_stream, .desc_wr_addr, .desc_wr_data,
     .grids_written_gray, .grids_released_gray(chain[196:161]),
     .stats_clear(chain[197]), .init_done, .worst_wait, .row_crossings, .busy_cycles, .window_cycles,
-    .swap_frame, .swap_pending
+    .swap_frame, .swap_pending, .walks_parked
   );
 
   // outputs folded in two registered steps
