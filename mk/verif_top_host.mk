@@ -16,7 +16,7 @@ TOP_HOST_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j 4 \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY
 
 .PHONY: tb-top-host-binary tb-top-host tb-top-host-refloss tb-top-host-upload tb-top-host-overflow \
-  tb-top-host-protocol tb-top-host-duplicates
+  tb-top-host-protocol tb-top-host-duplicates tb-top-host-preamble tb-top-host-memory-reset
 
 tb-top-host-binary:
 	@mkdir -p $(TOP_HOST_DIR)
@@ -78,6 +78,14 @@ tb-top-host-protocol:
 tb-top-host-duplicates:
 	$(call top_host_case,tb-top-host-duplicates,--scenario cluster-mix --samples 8192,host_duplicates.txt,\
 	  +preload_sdram +ref_ppm=-35 +osc_ppm=25 +osc_drift=-15 +phy_ppm=95 +max_us=40000,$(TOP_HOST_TIMEOUT))
+
+tb-top-host-preamble:
+	$(call top_host_case,tb-top-host-preamble,--scenario cluster-mix --samples 4096,host_preamble.txt,\
+	  +preload_sdram +ref_ppm=24 +osc_ppm=-30 +osc_drift=18 +phy_ppm=-90 +max_us=40000,$(TOP_HOST_TIMEOUT))
+
+tb-top-host-memory-reset:
+	$(call top_host_case,tb-top-host-memory-reset,--scenario cluster-mix --samples 4096,host_memory_reset.txt,\
+	  +preload_sdram +ref_ppm=-26 +osc_ppm=40 +osc_drift=-22 +phy_ppm=110 +max_us=40000,$(TOP_HOST_TIMEOUT))
 
 # outside CI
 tb-top-host-upload:

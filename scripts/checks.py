@@ -20,6 +20,8 @@ CHECKS = [
     {"name": "tb-top-host-overflow", **TOP_HOST_CASE, "cmd": "make -s tb-top-host-overflow"},
     {"name": "tb-top-host-protocol", **TOP_HOST_CASE, "cmd": "make -s tb-top-host-protocol"},
     {"name": "tb-top-host-duplicates", **TOP_HOST_CASE, "cmd": "make -s tb-top-host-duplicates"},
+    {"name": "tb-top-host-preamble", **TOP_HOST_CASE, "cmd": "make -s tb-top-host-preamble"},
+    {"name": "tb-top-host-memory-reset", **TOP_HOST_CASE, "cmd": "make -s tb-top-host-memory-reset"},
     {"name": "top-selfcheck", "after": ["tools"], "timeout": 1200, "cmd": "make -s top-selfcheck"},
     {"name": "synth", "after": ["tools"], "timeout": 1500, "cmd": "make -s synth"},
     {"name": "tb-top-mix", **TOP_CASE, "cmd": "make -s tb-top-mix"},

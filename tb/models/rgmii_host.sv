@@ -174,11 +174,19 @@ module rgmii_host #(
   int out_lengths [$];
   int out_error_byte [$];
   int out_start_mode [$];
+  int out_preamble [$];
+  int out_lead [$];
   int out_serial [$];
 
   localparam int START_ANY = 0;
   localparam int START_DURING_RESET = 1;
   localparam int START_AFTER_RESET = 2;
+
+  // Preamble bytes ahead of the SFD for the frames queued from now on, and
+  // an optional first byte in front of them (-1 for none). A PHY may lose
+  // any number of preamble bytes, so 0 puts RX_CTL's rise on the SFD.
+  int preamble_bytes = 7;
+  int lead_byte = -1;
 
   int frames_queued = 0;
   int frames_started = 0;
@@ -194,6 +202,8 @@ module rgmii_host #(
     out_lengths.push_back(bytes.size());
     out_error_byte.push_back(error_byte);
     out_start_mode.push_back(start_mode);
+    out_preamble.push_back(preamble_bytes);
+    out_lead.push_back(lead_byte);
     out_serial.push_back(frames_queued);
     return frames_queued;
   endfunction
@@ -254,14 +264,17 @@ module rgmii_host #(
       end
 
       frame_now.delete();
-      for (int i = 0; i < 7; i++) frame_now.push_back(8'h55);
+      if (out_lead[0] >= 0) frame_now.push_back(8'(out_lead[0]));
+      for (int i = 0; i < out_preamble[0]; i++) frame_now.push_back(8'h55);
       frame_now.push_back(8'hD5);
+      error_byte = out_error_byte[0] < 0 ? -1 : out_error_byte[0] + frame_now.size();
       for (int i = 0; i < out_lengths[0]; i++) frame_now.push_back(out_bytes.pop_front());
-      error_byte = out_error_byte[0] < 0 ? -1 : out_error_byte[0] + 8;
       serial = out_serial[0];
       void'(out_lengths.pop_front());
       void'(out_error_byte.pop_front());
       void'(out_start_mode.pop_front());
+      void'(out_preamble.pop_front());
+      void'(out_lead.pop_front());
       void'(out_serial.pop_front());
       frames_started++;
       last_started_serial = serial;
@@ -1854,6 +1867,14 @@ module rgmii_host #(
         script_error(index, "expects register A V or expected N");
       end
 
+    end else if (command == "preamble") begin
+      if (count < 2 || count > 3 || !numeric[1] || value[1] > 7 || (count == 3 && !numeric[2])) begin
+        script_error(index, "expects a count of 0 to 7 and an optional first byte");
+        return;
+      end
+      preamble_bytes = int'(value[1]);
+      lead_byte = count == 3 ? int'(value[2][7:0]) : -1;
+
     end else if (command == "monitor") begin
       monitor_clear();
 
@@ -2152,11 +2173,19 @@ module rgmii_host #(
       end
     if (data_text == "data=pattern") begin
       int errors;
+      int first_wrong;
       logic [7:0] start;
       errors = 0;
+      first_wrong = -1;
       start = 8'(number_value(word_at(text, data_at + 1)));
       for (int i = 0; i < raw_data_length[0]; i++)
-        if (raw_data[raw_data_start[0] + i] != 8'(start + i)) errors++;
+        if (raw_data[raw_data_start[0] + i] != 8'(start + i)) begin
+          errors++;
+          if (first_wrong < 0) first_wrong = i;
+        end
+      if (errors > 0)
+        note($sformatf("host: %0d of %0d data bytes differ from the pattern, the first at byte %0d", errors,
+                       raw_data_length[0], first_wrong));
       good &= raw_data_length[0] > 0 && errors == 0;
     end else if (data_text != "") begin
       logic [31:0] expected;
