@@ -13,6 +13,7 @@ CHECKS = [
     {"name": "tb-top-framesync", **TOP_LONG_CASE, "cmd": "make -s tb-top-framesync"},
     {"name": "tb-top-latency", **TOP_LONG_CASE, "cmd": "make -s tb-top-latency"},
     {"name": "tb-top-resets", **TOP_LONG_CASE, "cmd": "make -s tb-top-resets"},
+    {"name": "tb-top-late-pulse", **TOP_LONG_CASE, "cmd": "make -s tb-top-late-pulse"},
     {"name": "tb-top-host-build", "after": ["tools"], "timeout": 1200, "cmd": "make -s tb-top-host-binary"},
     {"name": "tb-top-host-refloss", "after": ["tb-top-host-build"], "timeout": 1600,
      "cmd": "make -s tb-top-host-refloss"},
