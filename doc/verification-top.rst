@@ -222,6 +222,8 @@ vector directory.
      - Effect
    * - ``ref_stop``, ``ref_start``, ``ref_scale F``, ``ref_ppm P D``
      - reference lost (and mute expected), back, off frequency, offset and drift
+   * - ``dac_unlock``
+     - the DAC PLL model drops lock with the reference running and locks again after its random lock time (mute expected within 2 us)
    * - ``osc_stop US``, ``osc_ppm P D``
      - oscillator stopped for a time, offset and drift
    * - ``fs_start DELAY``, ``fs_stop``, ``fs_skip``, ``fs_shift PERIODS``, ``fs_offset NS``
@@ -307,6 +309,14 @@ run side by side.
      - ``cluster-mix``, 327,680
      - reference loss at a random point of each tenth of a frame, each followed by a compared restart
      - no
+   * - ``tb-top-dac-unlock``
+     - ``cluster-mix``, 4,096
+     - the reference held low after a whole cycle while playing, with ``EVENTS`` reading exactly ``0x21`` (``reference_lost`` and ``restart``) during the loss and after the relock, then a loss of lock of the DAC PLL with the reference running, which must read ``0x24`` (``dac_unlock`` and ``restart``)
+     - yes
+   * - ``tb-top-late-pulse``
+     - ``cluster-mix``, 4,096
+     - a pulse one reference period late, then after a compared restart one two periods late. Each must leave ``EVENTS`` at exactly ``0x38`` (``slip``, ``missing_pulse`` and ``restart``) and move ``MISSING_COUNT`` and ``SLIP_COUNT`` by one
+     - yes
 
 ``make tb-top`` runs the CI cases. ``TOP_TB_SEED`` sets the seed of the
 vectors and of every random choice, ``TOP_TB_TIMEOUT`` the wall-clock
@@ -317,6 +327,11 @@ that has to be reproduced is rerun with the same seed. For a closer look
 at a mismatch, the bench binary takes ``+dump_periods=N`` and then writes
 the first ``N`` received periods of every run, as I and Q per stream, to
 ``received_left.txt`` and ``received_right.txt`` in the case directory.
+
+``tb-top-dac-unlock`` simulates 10.5 ms and ``tb-top-late-pulse`` 25 ms,
+of which two whole frames are spent with the receivers not watching. They
+took 200 s and 630 s of wall time with other cases running beside
+them.
 
 The 2,048-point streams reach at least nine symbols in the 20,480-period
 cases and the 512-point streams at least thirty. The latency case compares
@@ -355,7 +370,8 @@ Towards the device each byte goes on the pins a quarter period (2 ns)
 ahead of the ``RXC`` edge that takes it, as the PHY's receive delay puts
 the data, with the low nibble and ``RX_DV`` for the rising edge and the
 high nibble and ``RX_DV`` xor ``RX_ER`` for the falling one. Frames carry
-seven preamble bytes and the SFD, and leave at least 12 byte times apart.
+seven preamble bytes and the SFD unless the script asks for fewer, and
+leave at least 12 byte times apart.
 Between frames the pins carry the in-band status of a link at 125 MHz,
 full duplex (``RXD`` = ``0xD``), which the port must ignore.
 
@@ -475,6 +491,8 @@ the session of the replies. These commands are new or changed:
      - a frame that starts while ``rst_eth_rx`` is high, or on the first ``RXC`` edge after it falls
    * - ``monitor``, ``expect_monitor KIND A K``
      - clear the monitors, and compare the accesses of ``register-reads``, ``register-writes``, ``memory-writes`` or ``memory-reads`` at ``A`` with ``K``
+   * - ``preamble N [BYTE]``
+     - frames queued from then on carry ``N`` preamble bytes (0 to 7) before the SFD, with ``BYTE`` in front of them when given. With 0, ``RX_CTL`` rises on the SFD
 
 Cases
 ~~~~~
@@ -515,6 +533,23 @@ adds plusargs to a run.
      - ``all-512``, 327,680
      - 576 KiB of uploads at the line rate to content that is not replayed while twelve 512-point streams play, then every word read back through the port
      - no
+   * - ``tb-top-host-preamble``
+     - ``cluster-mix``, 4,096
+     - reads of ``ID`` in frames with no preamble byte (``RX_CTL`` rising on the SFD), four of them 100 us apart, and with one to seven, each answered. Frames that start with ``0xD4``, ``0xAA``, ``0x00`` or ``0x5D`` get no reply, and the same sequence number is then answered, so they executed nothing
+     - yes
+   * - ``tb-top-host-memory-reset``
+     - ``cluster-mix``, 4,096
+     - four rounds of four memory writes of 1,024 bytes, each answered ``OK``, then ``COMMAND.memory_reset`` as the next command, sent on the last ``OK`` or queued right behind the last write. The first round runs while playing and each later one 10 us after the reset before it, while the datapath primes. Then every word of the sixteen writes must read back through the port
+     - yes
+
+The preamble and memory-reset cases use raw mode after a port reset of
+their own, so their sequence numbers count from 0. Each takes about 11 ms
+of simulated time, most of it the PHY reset, and 230 s (preamble) and
+390 s (memory reset) of wall time with other cases beside them. A memory
+write can only lose words that are still in the host write buffer when
+the reset comes, and how many are left depends on the grid fetch's use of
+the SDRAMs at that moment. The rounds with the reset queued right behind
+the last write while the datapath primes leave the most words there.
 
 The protocol case plays the cases ``lost-read-reply``,
 ``duplicate-back-to-back``, ``window-overrun``, ``resend-overwrite``,
@@ -646,6 +681,18 @@ Limits
 * A mute that stops the forwarded clock is judged on the pin levels once
   its deadline has passed. The bits sent between the event and the stop,
   in the period that the stop cut short, are not compared.
+* A loss of lock of the DAC PLL with the reference running has no cause
+  on the board model, so ``dac_unlock`` calls a task of the PLL model
+  inside the device. This is the one place where a ``tb_top.sv`` case
+  reaches in.
+* The slip's restart follows the late pulse by a few ``clk_dp`` cycles,
+  and whether it catches the missing pulse on its way to the registers
+  depends on the phase of the status handshake, which drifts with the
+  clocks. A trial costs a whole frame, so ``tb-top-late-pulse`` runs only
+  two, and a design that loses the event now and then can pass on another
+  seed. With ``TOP_TB_SEED`` at 1 the second trial's restart comes while
+  the missing pulse is still in the handshake, at one or two periods late.
+  At three periods it mostly has crossed already.
 * The host port model knows the SDRAM initialization only by its two
   waits, so a memory side that raised ready after the wait but before its
   precharge, refreshes and mode register would still pass.
