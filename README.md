@@ -71,7 +71,11 @@ routing and seed 3 stalled in the placer (runs/pnr-15-grade7.md). Two RTL
 commits after `95250f6` (`7c3ebeb`, `3734a06`) are not laid out yet. The
 test figures come from `.ci/run` on a clean clone of commit `fe38511`
 with an empty `HOME`: 45 checks passed, none failed, in 12 min 22 s; the
-checks added since then are listed in doc/verification-top.rst. The
+checks added since then (`tb-top-enable-play`, `tb-top-enable-start`,
+`tb-top-short-frames`, `tb-top-dac-unlock`, `tb-top-late-pulse`,
+`tb-top-host-preamble`, `tb-top-host-memory-reset`) are described in
+doc/verification-top.rst, and a full `.ci/run` on the final commit was
+not finished here. The
 release checks outside CI ran on commits `4631c69` and `9938f5e`
 (runs/release-checks.md) and have not been repeated on the mended design.
 The grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
@@ -153,9 +157,6 @@ The grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
 
 - Closure of the whole design at grade 7 (known issues), so release 2.0
   is not made.
-- Top-level cases for the memory reset after acknowledged writes, a frame
-  that starts on the SFD and a late pulse are not in CI yet; those mends
-  are checked by the host port's own bench and the control self-check.
 - The per-stream Doppler offset is not started.
 
 ## Known issues
@@ -168,6 +169,7 @@ The grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
 | Settings take point | a set that reaches the datapath in the last 1,024 samples of a frame is taken a frame later, and a take while stopped within 2.77 us of the start moves the start to the next pulse, because the rotation factors of the primed symbols are worked out again (doc/interface.rst). The bound of 701 samples between a factor job and its symbol is asserted in `tb-cluster` only, and no case commits within 33 us of a boundary |
 | Memory reset | the reset waits for the host write buffer to drain and has no time-out, so a hung SDRAM controller would hold the reset and the datapath restart. A system PLL loss of lock resets at once and can lose up to 512 acknowledged bytes, with a new host session |
 | DAC unlock | a lock loss is recorded 0.8 us late, after the reference has been seen good for 48 `clk_ctl` cycles. A reference that leaves its band and makes the PLL lose lock before the 1 ms measurement ends is recorded as `dac_unlock` as well as `reference_out_of_band` |
+| New top-level cases | `tb-top-late-pulse` hits the lost missing pulse on this design only on the second of its two trials with seed 1, because the loss depends on where the status handshake is when the slip restarts the datapath; a pulse three periods late is not in the case. `tb-top-host-memory-reset` loses writes on the unmended design only in the rounds with the reset queued behind the last write. The checks of these cases that pass on the unmended design (0x24 after a real unlock, no reply to a frame with a bad first octet) have not been seen to fail on a bad input |
 | Parked streams | a park reaches the clusters 2 to 4 us after the table read, a settle time estimated from the ring loader's head pass and not measured. A stream listed again during priming, a retire followed by a rejoin at the next swap, and a late join are not tested |
 | Short frames | a stream with short frames takes a new playlist up to two frames before the others, at a slot that may be inside its frame. Its `GRID_WAIT_WORST` can read high, because its ring never fills |
 | Doppler offset | not started; it follows release 2.0 |
