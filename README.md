@@ -31,7 +31,7 @@ soon as the checks it depends on have ended, and compares the failures with
 `tests/known_misses.txt`. A listed miss
 that starts passing fails the run until it is removed from the list. The
 last line reads `checks: N passed, M failed`. On this machine a clean
-checkout took 12 min 22 s (commit `fe38511`).
+checkout took about 35 minutes with other simulations beside it (commit `bbfc56e`).
 
 | Target | What it does |
 |---|---|
@@ -69,13 +69,12 @@ every post-route check on seed 4, but the committed seed 1 missed
 `clk_eth_rx` at 123.02 MHz against 125 MHz; seed 2 had not finished
 routing and seed 3 stalled in the placer (runs/pnr-15-grade7.md). Two RTL
 commits after `95250f6` (`7c3ebeb`, `3734a06`) are not laid out yet. The
-test figures come from `.ci/run` on a clean clone of commit `fe38511`
-with an empty `HOME`: 45 checks passed, none failed, in 12 min 22 s; the
-checks added since then (`tb-top-enable-play`, `tb-top-enable-start`,
-`tb-top-short-frames`, `tb-top-dac-unlock`, `tb-top-late-pulse`,
-`tb-top-host-preamble`, `tb-top-host-memory-reset`) are described in
-doc/verification-top.rst, and a full `.ci/run` on the final commit was
-not finished here. The
+test figures come from `.ci/run` on a clean clone of commit `bbfc56e`
+with an empty `HOME`: 52 checks passed, none failed, in about 35 minutes
+while the machine also ran other simulations. The cases of the mends are
+`tb-top-enable-play`, `tb-top-enable-start`, `tb-top-short-frames`,
+`tb-top-dac-unlock`, `tb-top-late-pulse`, `tb-top-host-preamble` and
+`tb-top-host-memory-reset` (doc/verification-top.rst). The
 release checks outside CI ran on commits `4631c69` and `9938f5e`
 (runs/release-checks.md) and have not been repeated on the mended design.
 The grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
