@@ -168,6 +168,7 @@ The grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
 | Settings take point | a set that reaches the datapath in the last 1,024 samples of a frame is taken a frame later, and a take while stopped within 2.77 us of the start moves the start to the next pulse, because the rotation factors of the primed symbols are worked out again (doc/interface.rst). The bound of 701 samples between a factor job and its symbol is asserted in `tb-cluster` only, and no case commits within 33 us of a boundary |
 | Memory reset | the reset waits for the host write buffer to drain and has no time-out, so a hung SDRAM controller would hold the reset and the datapath restart. A system PLL loss of lock resets at once and can lose up to 512 acknowledged bytes, with a new host session |
 | DAC unlock | a lock loss is recorded 0.8 us late, after the reference has been seen good for 48 `clk_ctl` cycles. A reference that leaves its band and makes the PLL lose lock before the 1 ms measurement ends is recorded as `dac_unlock` as well as `reference_out_of_band` |
+| CI time | the last `.ci/run` took about 35 minutes with other simulations beside it, against the twenty that CI aims at; `tb-top-latency` (19 min) and `tb-top-enable-play` (15 min) are the longest checks |
 | New top-level cases | `tb-top-late-pulse` hits the lost missing pulse on this design only on the second of its two trials with seed 1, because the loss depends on where the status handshake is when the slip restarts the datapath; a pulse three periods late is not in the case. `tb-top-host-memory-reset` loses writes on the unmended design only in the rounds with the reset queued behind the last write. The checks of these cases that pass on the unmended design (0x24 after a real unlock, no reply to a frame with a bad first octet) have not been seen to fail on a bad input |
 | Parked streams | a park reaches the clusters 2 to 4 us after the table read, a settle time estimated from the ring loader's head pass and not measured. A stream listed again during priming, a retire followed by a rejoin at the next swap, and a late join are not tested |
 | Short frames | a stream with short frames takes a new playlist up to two frames before the others, at a slot that may be inside its frame. Its `GRID_WAIT_WORST` can read high, because its ring never fills |
