@@ -1,7 +1,7 @@
 # Keeps the SDRAM phy's DQ registers where their half-cycle paths fit, run before placement
 
 # Write data and the drive enable leave clk_sys on its falling edge and are
-# taken by the DQ cells on clk_mem_read 0.6 ns after the next rising edge.
+# taken by the DQ cells on clk_mem_read 0.75 ns after the next rising edge.
 # nextpnr times each clock alone and never sees that second half, so without
 # this the placer leaves the registers wherever their clk_sys logic pulls
 # them, up to a die width from the pins.
