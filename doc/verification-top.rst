@@ -340,7 +340,7 @@ run side by side.
      - yes
    * - ``tb-top-late-pulse``
      - ``cluster-mix``, 4,096
-     - a pulse one reference period late, then after a compared restart one two periods late. Each must leave ``EVENTS`` at exactly ``0x38`` (``slip``, ``missing_pulse`` and ``restart``) and move ``MISSING_COUNT`` and ``SLIP_COUNT`` by one
+     - a pulse one reference period late, then after a compared restart one two periods late, and after another one three periods late, so that every lateness of the interface's one to three periods is tried. Each must leave ``EVENTS`` at exactly ``0x38`` (``slip``, ``missing_pulse`` and ``restart``) and move ``MISSING_COUNT`` and ``SLIP_COUNT`` by one
      - yes
 
 ``make tb-top`` runs the CI cases. ``TOP_TB_SEED`` sets the seed of the
@@ -353,10 +353,11 @@ at a mismatch, the bench binary takes ``+dump_periods=N`` and then writes
 the first ``N`` received periods of every run, as I and Q per stream, to
 ``received_left.txt`` and ``received_right.txt`` in the case directory.
 
-``tb-top-dac-unlock`` simulates 10.5 ms and ``tb-top-late-pulse`` 25 ms,
-of which two whole frames are spent with the receivers not watching. They
-took 200 s and 630 s of wall time with other cases running beside
-them.
+``tb-top-dac-unlock`` simulates 10.5 ms and ``tb-top-late-pulse`` 35 ms,
+of which three whole frames are spent with the receivers not watching. They
+took 200 s and 1,062 s of wall time with other simulations running beside
+them. The late-pulse case then uses 71% of ``TOP_TB_MID_TIMEOUT``, so a
+heavier load can time it out.
 
 The 2,048-point streams reach at least nine symbols in the 20,480-period
 cases and the 512-point streams at least thirty. The latency case compares
@@ -713,11 +714,13 @@ Limits
 * The slip's restart follows the late pulse by a few ``clk_dp`` cycles,
   and whether it catches the missing pulse on its way to the registers
   depends on the phase of the status handshake, which drifts with the
-  clocks. A trial costs a whole frame, so ``tb-top-late-pulse`` runs only
-  two, and a design that loses the event now and then can pass on another
-  seed. With ``TOP_TB_SEED`` at 1 the second trial's restart comes while
-  the missing pulse is still in the handshake, at one or two periods late.
-  At three periods it mostly has crossed already.
+  clocks. A trial costs a whole frame, so ``tb-top-late-pulse`` runs one
+  trial at each lateness with one pulse delay per seed (8.828 ns with
+  ``TOP_TB_SEED`` at 1), and a design that loses the event now and then can
+  pass on another seed. Commit ``122de58``, from before datapath events
+  were kept across a restart, passes the first and third trials with seed 1
+  and fails the second (``EVENTS reads 00000028`` and ``MISSING_COUNT``
+  unchanged), so only the two-period trial sees that fault there.
 * The host port model knows the SDRAM initialization only by its two
   waits, so a memory side that raised ready after the wait but before its
   precharge, refreshes and mode register would still pass.
