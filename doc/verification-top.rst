@@ -686,6 +686,54 @@ found at the top level. The PHY reset alone takes 10 ms of the 12 to 21 ms
 that each case simulates.
 
 
+Planted RTL faults
+------------------
+
+Two checks of the new cases passed on the design before its mends as well:
+``EVENTS`` reading ``0x24`` after a DAC PLL unlock with a good reference
+(``tb-top-dac-unlock``), and no reply to a frame whose first octet is
+neither ``0x55`` nor the SFD (``tb-top-host-preamble``). ``make
+top-case-plants`` shows each of them failing on a design that gets its
+subject wrong. It runs outside CI and takes about ten minutes.
+
+For every row of ``tests/faults/top_cases.csv`` the target copies the
+tracked files into ``build/top-case-plants/<id>``, replaces one RTL line in
+the copy, builds the row's bench there and runs the row's case. The copy
+is built with its own ``BUILD=build``, so the checkout's benches are never
+touched, and the copy is kept for a look at its ``bench.log``,
+``case.log`` and the case's ``run.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plant
+     - Case
+     - Line in the copy
+     - Message that must appear
+   * - ``P1``
+     - ``tb-top-dac-unlock``
+     - ``event_unlock <= 1'b1;`` in ``rtl/top/clock_supervisor.sv`` becomes ``event_unlock <= 1'b0;``, so an unlock is never recorded
+     - ``host port: EVENTS reads ..., expected 00000024 under mask 0000003f``
+   * - ``P2``
+     - ``tb-top-host-preamble``
+     - ``end else if (rx_byte == 8'h55) state <= PREAMBLE;`` in ``rtl/host/host_receive.sv`` tests ``rx_valid`` instead, so any first octet is taken as preamble and the SFD after it starts a frame
+     - ``host: N unexpected replies, the first ... to 7``
+
+A row gives the plant's file, the whole line as it stands (leading blanks
+aside), its replacement, the make target of the bench and a regular
+expression for the message. A plant counts as caught only when the case
+ends with its summary line, at least one failure and a ``FAIL`` line in
+``run.log`` that matches the expression. The target fails when a line is
+missing or found more than once, the replacement equals the line, the
+bench does not build, the case passes, the case ends with no summary (a
+time-out or a crash), or it fails on other checks only. A variable given
+on the command line, such as ``TOP_TB_SEED``, reaches the copy's make as
+well.
+
+Both plants are caught. The runs and the target's own failures on bad
+tables are recorded in ``runs/top-case-plants.md``.
+
+
 Limits
 ------
 
