@@ -1,0 +1,88 @@
+# Planted faults of the top-level cases and the late-pulse trials
+
+Two checks of the mends' top-level cases passed on the design before the
+mends (commit `122de58`) as well, so they had never been seen to fail:
+`EVENTS` reading `0x24` after a DAC PLL unlock with a good reference in
+`tb-top-dac-unlock`, and no reply to a frame whose first octet is neither
+`0x55` nor the SFD in `tb-top-host-preamble`. `make top-case-plants` now
+plants one fault for each in a copy of the RTL and requires the case to fail
+with that check's message. `tb-top-late-pulse` also gained a third trial, a
+pulse three reference periods late, so it covers the whole range of one to
+three periods.
+
+Every run used `TOP_TB_SEED` 1 and was kept to three cores (`taskset`) on
+the shared 15-core machine, at a load average of 11 to 25 from other
+simulations and place-and-route jobs. Wall times are from the start of the
+make command to its end.
+
+## Plants
+
+`make top-case-plants` was run on commit `89c58b6`. Both plants are caught,
+and on each case the only failures are the planted check's own.
+
+| Plant | Line in the copy | Failing line | Case summary |
+|---|---|---|---|
+| P1, `tb-top-dac-unlock` | `event_unlock <= 1'b1;` becomes `event_unlock <= 1'b0;` in `rtl/top/clock_supervisor.sv` | `FAIL 8420.565 us: host port: EVENTS reads 00000020, expected 00000024 under mask 0000003f` | 147,513 passed, 2 failed (both reads of `0x24`) |
+| P2, `tb-top-host-preamble` | `end else if (rx_byte == 8'h55) state <= PREAMBLE;` tests `rx_valid` instead in `rtl/host/host_receive.sv` | `FAIL 10375.780 us: host: 1 unexpected replies, the first OK to 7` | 204,465 passed, 4 failed (all four frames with a bad first octet answered) |
+
+    P1: caught
+    P2: caught
+    top-case plants: 2 caught of 2
+
+The target took 559 s: 69 s and 130 s for P1's build and case, and 91 s and
+269 s for P2's. A first run on the same RTL, before the target was
+committed, caught both with the same lines in 609 s.
+
+On `89c58b6` without a plant, `tb-top-dac-unlock` passes with 147,515
+checks (213 s) and `tb-top-host-preamble` with 204,419 checks (321 s, after
+a host bench build of 154 s), so the failures come from the plants.
+
+The target itself was made to fail on bad tables given through
+`TOP_PLANTS_TABLE`:
+
+| Bad row | Target's verdict |
+|---|---|
+| line text that is not in the file | `line found 0 times in rtl/top/clock_supervisor.sv, once expected` |
+| line text found twice (`event_unlock <= 1'b0;`) | `line found 2 times ..., once expected` |
+| file not in the tree | `rtl/top/clock_supervisor_x.sv is not in the tree` |
+| replacement equal to the line | `the replacement is the line itself` |
+| replacement that does not parse (`event_unlock <= ;`) | `the bench did not build`, with Verilator's syntax error |
+| harmless replacement (`event_unlock <= !1'b0;`) | `the case passed` |
+| P1 with the message of the `0x21` check | `the case failed, but not with its check's message`, with the two `0x24` lines |
+| P1 with `TOP_TB_MID_TIMEOUT=20` on the command line | `the case ended with no summary (time-out or crash)` |
+| wrong columns, missing table | the script stops with the reason |
+
+Each of these runs ended `top-case plants: 0 caught of N` with exit status 2
+from make.
+
+## Late pulse
+
+The new `late_pulse.txt` was run on the checkout (the tree of `ed3edd5`)
+and on a detached checkout of `122de58` with this branch's `tb/`,
+`tests/cases/top/` and `mk/verif_top.mk` copied over its own, so the same
+bench ran on the old RTL. Both runs drew a pulse delay of 8.828 ns after the
+launching reference edge.
+
+| Trial | Mended design | `122de58` |
+|---|---|---|
+| one period late | `EVENTS` 0x38, one missing, one slip | `EVENTS` 0x38, one missing, one slip |
+| two periods late | `EVENTS` 0x38, one missing, one slip | `EVENTS` 0x28, `MISSING_COUNT` unchanged, one slip |
+| three periods late | `EVENTS` 0x38, one missing, one slip | `EVENTS` 0x38, one missing, one slip |
+| summary | 444,479 passed, 0 failed | 444,477 passed, 2 failed |
+| wall time | 1,062 s | 1,073 s |
+
+    FAIL 24649.392 us: host port: EVENTS reads 00000028, expected 00000038 under mask 0000003f
+    FAIL 24649.536 us: host port: MISSING_COUNT reads 00000001, expected missing + 1 = 00000002 under ffffffff
+
+On `122de58` only the second trial loses the missing pulse. The third trial
+passes there, so with seed 1 it adds the lateness to the case without
+adding a catch of that fault. The two runs went side by side after one
+bench build each (105 s and 111 s). The case now simulates 35 ms and takes
+71% of its 1,500 s time-out at this load.
+
+## Not run
+
+The whole CI (`.ci/run`) was not run, and the other cases were not rerun.
+Only seed 1 was run, so one pulse delay and one phase of the status
+handshake were tried for each lateness. The plants were not run on
+`122de58`.
