@@ -78,10 +78,12 @@ Clock settings
 Every CI case runs with both clocks off nominal and drifting, for example
 +37 ppm drifting at -20 ppm/ms on the reference and -45 ppm drifting at
 +30 ppm/ms on the oscillator. The frame-sync pulse leaves a fixed delay
-after its reference edge, drawn per run from 2.0 to 8.85 ns. In simulation
-``clk_dp`` rises on the reference edge, so this keeps the pulse 0.5 ns
-inside the capture window of 1.5 to 9.35 ns that the specification
-assumes. Flops start at zero, as after configuration.
+after its reference edge, drawn per run. ``tb_top`` draws it from the
+tester's window of 3.0 to 9.0 ns in the interface document, and
+``tb_top_host`` from 2.0 to 8.85 ns. In simulation ``clk_dp`` rises on the
+reference edge, so both ranges stay inside the capture window of 1.5 to
+9.35 ns that the specification assumes. Flops start at zero, as after
+configuration.
 
 
 Checking
@@ -356,8 +358,8 @@ the first ``N`` received periods of every run, as I and Q per stream, to
 ``tb-top-dac-unlock`` simulates 10.5 ms and ``tb-top-late-pulse`` 35 ms,
 of which three whole frames are spent with the receivers not watching. They
 took 200 s and 1,062 s of wall time with other simulations running beside
-them. The late-pulse case then uses 71% of ``TOP_TB_MID_TIMEOUT``, so a
-heavier load can time it out.
+them. The late-pulse case therefore runs under ``TOP_TB_LONG_TIMEOUT``, and
+CI gives it 2,400 s.
 
 The 2,048-point streams reach at least nine symbols in the 20,480-period
 cases and the 512-point streams at least thirty. The latency case compares

@@ -125,7 +125,7 @@ tb-top-dac-unlock:
 tb-top-late-pulse:
 	$(call top_case,tb-top-late-pulse,$(TOP_TB_MODEL) $(TOP_TB_DIR)/tb-top-late-pulse \
 	  --seed $(TOP_TB_SEED) --scenario cluster-mix --samples 4096,late_pulse.txt,\
-	  +ref_ppm=28 +ref_drift=10 +osc_ppm=-55 +max_us=60000,$(TOP_TB_MID_TIMEOUT))
+	  +ref_ppm=28 +ref_drift=10 +osc_ppm=-55 +max_us=60000,$(TOP_TB_LONG_TIMEOUT))
 
 # outside CI
 tb-top-fullload:
