@@ -228,7 +228,8 @@ netlist-smoke: $(NETLIST_DIR)/dursey_top.v $(NETLIST_DIR)/cell_library.v $(NETLI
 	  > $(NETLIST_DIR)/rtl.log 2>&1 || status=1; \
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory BUILD=$(NETLIST_DIR)/gate TOP_TB_TIMEOUT=$(NETLIST_TIMEOUT) \
-	  TOP_TB_SOURCES='$(NETLIST_SOURCES)' $(NETLIST_CASE) > $(NETLIST_DIR)/gate.log 2>&1 || status=1; \
+	  TOP_TB_SOURCES='$(NETLIST_SOURCES)' TOP_TB_VERILATOR='$(TOP_TB_VERILATOR) +define+GATE_NETLIST' \
+	  $(NETLIST_CASE) > $(NETLIST_DIR)/gate.log 2>&1 || status=1; \
 	echo "netlist-smoke: netlist build and run took $$(( $$(date +%s) - start )) s"; \
 	rtl=$$(grep -E '^$(NETLIST_CASE): [0-9]+ passed, [0-9]+ failed$$' $(NETLIST_DIR)/rtl.log | tail -n 1); \
 	gate=$$(grep -E '^$(NETLIST_CASE): [0-9]+ passed, [0-9]+ failed$$' $(NETLIST_DIR)/gate.log | tail -n 1); \

@@ -630,7 +630,11 @@ module tb_top;
       end
       "ref_scale": clocks.scale_reference(value[1]);
       "dac_unlock": begin
+`ifdef GATE_NETLIST
+        dut.\dac_pll.pll .lose_lock();
+`else
         dut.dac_pll.pll.lose_lock();
+`endif
         arm_mute($realtime, $realtime + 2000.0);
         note("DAC PLL out of lock with the reference running");
       end
