@@ -12,8 +12,9 @@ PLL settings and registers are defined in ``doc/interface.rst`` and the
 formats and rules in ``doc/specification.rst``. Where the two say more, we
 point to them rather than repeat them.
 
-The figures below come from the release run, run 10 (``make full`` on a
-clean clone of commit ``d6b2428``, ``runs/pnr-10-grade8.md``).
+The figures below come from run 16 (``make full`` on a clean clone of
+commit ``10701d7``, ``runs/pnr-16-grade7.md``), which closes the final RTL
+at grade 7 on the committed seed.
 
 
 Pins and banks
@@ -493,13 +494,13 @@ logic is placed freely.
    * - LVDS sides
      - each edge-clock ``STOP`` register within 3 tiles of its ``ECLKSYNCB`` (``rtl/output/flow/place_release.py``), X0/Y47 for the left side and X0/Y46 for the right side, whose edge clock comes through the bridge on the left edge
 
-The cell counts are those of ``make synth`` at commit ``b780e1f``, and the
+The cell counts are those of ``make synth`` at commit ``10701d7``, and the
 SDRAM phy and ``STOP`` coordinates are what ``make pnr`` prints on that
 netlist. The coordinates depend only on the pins and the device.
 
-.. figure:: ../runs/img/pnr-10-grade8.png
+.. figure:: ../runs/img/pnr-16-grade7.png
 
-   Placement of run 10, seed 1. Clusters 0 to 3 are red, green, blue and
+   Placement of run 16, seed 1. Clusters 0 to 3 are red, green, blue and
    orange, the memory side purple, the host port yellow-green, the LVDS
    sides cyan and magenta, and top-level logic grey. Black rows are the
    block RAM and multiplier rows.
@@ -882,7 +883,7 @@ below. No generated file is committed, and every output goes to
      - seconds
    * - ``make synth``
      - ``build/synth/dursey_top.json`` and its utilization
-     - 4 min 56 s, 1.7 GB
+     - 7 min 47 s
    * - ``make pnr SEED=$(cat flow/seed.txt)``
      - ``build/pnr/dursey.bit``, the timing report and the post-route checks
      - see below
@@ -897,15 +898,19 @@ crossings, the SDRAM phy, the RGMII and DAC budgets and hold, packs with
 a bitstream when a clock or a check fails, and ``ALLOW_FAIL`` must never be
 set for a release. The release bitstream is that of the committed seed in
 ``flow/seed.txt`` from a passing ``make full``. Each nextpnr process uses
-one core and about 2.2 GB. Placement takes about 10 minutes, and router1
-took 19, 81, 93 and 39 minutes on the four seeds of run 10, all of which
-met every clock, so ``make full`` takes as long as its slowest seed, about
-an hour and three quarters.
+one core and about 2.2 GB. Placement takes about 18 minutes, and router1
+took 65 and 114 minutes on seeds 1 and 3 of run 16 with eight seeds side by
+side, so ``make full`` takes about two and a half hours. The static
+placer's strict legalisation can stall on a seed (four of eleven in run
+16). There the other seeds left that step within five minutes, and the
+four stalled ones were stopped by hand after 17 minutes, after which
+``make full`` counts them as failed.
 ``make ci``, the test gate, is timed in the README.
 
-The synthesis figure comes from ``make synth`` on a clean export of commit
-``b780e1f``. Run 10 rebuilt the bitstream from a clean clone of ``d6b2428``
-with ``make full``, and the committed seed met every clock and check.
+The synthesis time is that of run 16's ``make synth`` on a clean clone of
+``10701d7``, with other jobs running. Run 16 built the bitstream from that
+clone with ``make full``, and the committed seed and seed 3 met every clock
+and check.
 Loading
 the bitstream into the configuration flash is done with the board team's
 own programmer and is not part of the project.

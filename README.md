@@ -31,7 +31,7 @@ soon as the checks it depends on have ended, and compares the failures with
 `tests/known_misses.txt`. A listed miss
 that starts passing fails the run until it is removed from the list. The
 last line reads `checks: N passed, M failed`. On this machine a clean
-checkout took about 35 minutes with other simulations beside it (commit `bbfc56e`).
+checkout took 1,952 s with other simulations and place-and-route runs beside it (commit `bde7846`).
 
 | Target | What it does |
 |---|---|
@@ -50,6 +50,7 @@ checkout took about 35 minutes with other simulations beside it (commit `bbfc56e
 | `make sdram-phy-check`, `make rgmii-check`, `make dac-check`, `make framesync-check`, `make hold-check` | the SDRAM phy, RGMII, DAC connector, frame-sync capture and hold harnesses placed and routed at both grades with their post-route checks |
 | `make tb-cluster-bound` | a cluster with every grid at the memory side's wait bound, and past its tolerance |
 | `make coverage`, `make netlist-smoke`, `make netlist-host` | line coverage of the RTL with the host port driven through its pins, and `tb-top-mix` and `tb-top-host` on the synthesized netlist (outside CI) |
+| `make top-case-plants` | planted RTL faults that `tb-top-dac-unlock` and `tb-top-host-preamble` must each fail on with their own check's message (outside CI) |
 
 The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator,
 Icarus Verilog and Python 3 with NumPy and pytest. `.ci/run` installs NumPy
@@ -63,33 +64,38 @@ commit `9a77276`) closed at speed grade 8. The grade-7 design is complete
 and carries the mends of the stream enables, the rotation factor at a
 settings change, short frames, the memory reset after acknowledged
 writes, frames that start on the SFD, the DAC unlock decision and the
-datapath events kept over a restart. Closure of the whole design at grade
-7 has not been shown. Run 15, on commit `95250f6`, met every clock and
-every post-route check on seed 4, but the committed seed 1 missed
-`clk_eth_rx` at 123.02 MHz against 125 MHz; seed 2 had not finished
-routing and seed 3 stalled in the placer (runs/pnr-15-grade7.md). Two RTL
-commits after `95250f6` (`7c3ebeb`, `3734a06`) are not laid out yet. The
-test figures come from `.ci/run` on a clean clone of commit `bbfc56e`
-with an empty `HOME`: 52 checks passed, none failed, in about 35 minutes
-while the machine also ran other simulations. The cases of the mends are
-`tb-top-enable-play`, `tb-top-enable-start`, `tb-top-short-frames`,
-`tb-top-dac-unlock`, `tb-top-late-pulse`, `tb-top-host-preamble` and
-`tb-top-host-memory-reset` (doc/verification-top.rst). The
-release checks outside CI ran on commits `4631c69` and `9938f5e`
-(runs/release-checks.md) and have not been repeated on the mended design.
-The grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
+datapath events kept over a restart. Run 16 laid out the final RTL from a
+clean clone of commit `10701d7` and closes it at grade 7: the committed
+seed 1 and seed 3 met every clock, hold and every post-route check, and
+seed 11 did too (runs/pnr-16-grade7.md). Every commit after `10701d7`
+changes comments, tests or documents only. The `clk_dp` margin is small
+(92.69 MHz against 92.17 on the committed seed), and two units miss their
+out-of-context target on one of two seeds (known issues), so release 2.0
+has not been tagged. The test figures come from `.ci/run` on a clean clone
+of commit `bde7846` with an empty `HOME`: 52 checks passed, none failed,
+in 1,952 s, while the machine also ran netlist simulations and
+place-and-route seeds. The cases of the
+mends are `tb-top-enable-play`, `tb-top-enable-start`,
+`tb-top-short-frames`, `tb-top-dac-unlock`, `tb-top-late-pulse`,
+`tb-top-host-preamble` and `tb-top-host-memory-reset`
+(doc/verification-top.rst). The release checks outside CI ran again on
+the mended design (runs/release-checks.md). The grade-8 figures of
+release 1.0 are in runs/pnr-10-grade8.md.
 
 ### Met
 
-- **The loops of the grade-7 plan**, each timed alone at grade 7 on its
-  committed seed and at least one other (runs/\*-ooc.md): the IFFT engine
-  144.0 to 147.6 MHz on four seeds, the cluster front 144.4 to 149.2, the
-  scheduler 160.7 and 161.0, the playout stage 137.8 and 140.3, the whole
-  cluster 125.1 and 132.3 against 123 MHz on `clk_dp`; the host port 175.8
-  to 189.8 MHz on `clk_sys` and 196.2 to 205.4 on `clk_eth_rx`, the SDRAM
-  controller with host access 168.9 to 174.8 and the grid fetch alone 169.4
-  against 166 MHz; the control units 148.4 to 159.9 on `clk_dp` and the LVDS
-  sides 168.0 and 172.9 on `clk_dp` and 237.9 to 255.0 on `clk_out`. Each
+- **The loops of the grade-7 plan**, each timed alone at grade 7 against a
+  clock a third above its own. On the mended design, on seeds 1 and 2
+  (runs/unit-ooc-mended.md), the scheduler reaches 163.9 and 157.3 MHz, the
+  playout stage 136.5 and 134.2 and the control units 159.6 and 158.0
+  against 123 MHz on `clk_dp`; the host port 172.8 and 179.1 MHz on
+  `clk_sys` and 187.4 and 184.6 on `clk_eth_rx`, the SDRAM controller with
+  host access 171.4 and 177.9 and the grid fetch 170.3 and 173.0 against
+  166 MHz. The whole cluster and the memory side meet on one seed of two
+  (known issues). The units that the mends did not touch keep their earlier
+  figures (runs/\*-ooc.md): the IFFT engine 144.0 to 147.6 MHz on four
+  seeds, the cluster front 144.4 to 149.2 and the LVDS sides 168.0 and
+  172.9 on `clk_dp` and 237.9 to 255.0 on `clk_out`. Each
   retimed decision that reads state it also writes takes the in-flight
   update through a bypass or stalls (doc/microarchitecture.rst, Grade 7).
 - **One-tenth limit.** Every unit of the plan's resource table is within a
@@ -119,65 +125,77 @@ The grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
   the bound without an underrun. A record that crosses an SDRAM row is
   counted in the new `ROW_CROSSINGS` register (`fetch-rows` in CI).
 - **Board constraints.** Six streams leave each side at 2.5 V. The symbol
-  boundaries of the two connectors are at most 3.2 ns apart at grade 7 on
-  the routed release-1.0 design (run 11), against one sample (32.6 ns).
+  boundaries of the two connectors are at most 3.2 ns apart on run 16's
+  committed seed, against one sample (32.6 ns).
   The frame marker sits 1,742 bits after the launching reference edge on both sides after every start, with pulses at both ends
   of the frame-sync window that `doc/interface.rst` now fixes for the tester
   (`tb-top-latency`). The output self-check holds that bit at grade-7 release
   delays with both `CLKDIVF` parities forced. A reference loss mutes the
   outputs, and playout relocks and realigns at the next frame sync with no
   host action (`tb-top-resets`, `tb-top-refloss`, `tb-top-host-refloss`).
+- **Closure at grade 7.** Run 16 (runs/pnr-16-grade7.md) met every clock
+  on the committed seed 1: `clk_dp` 92.69 MHz against 92.17, `clk_sys`
+  140.55 and `clk_eth_rx` 129.32 against 125, `clk_ctl` 121.54 against
+  62.5 and `clk_out` 204.92 and 193.87 against 138.27. Seeds 3 and 11 met
+  every clock as well. Every clock-domain pair is inside its bound on the
+  routed delays (22 pairs) and the bitstream packs.
 - **Interface budgets at both grades.** SDRAM phy, RGMII, DAC connectors and
   the frame-sync capture, each in a harness at both grades in CI and after
-  every whole-design run. On the routed release-1.0 design at grade 7 (run
-  11, with the release-1.0 system PLL) every post-route check passed on all
-  four seeds: least SDRAM phy
-  margin 0.909 ns, RGMII 0.464 and 0.202 ns receive and 0.123 ns transmit,
-  DAC pairs 0.238 and 0.146 ns, and hold 0.002 ns after 0.2 ns of assumed
-  tree skew. The frame-sync capture leaves 0.908 ns of setup and 0.579 ns
-  of hold at grade 7 (runs/framesync-ooc.md). Assumed figures are marked in
+  every whole-design run. On run 16's committed seed every post-route check
+  passed: the SDRAM read capture at 0.75 ns leaves 0.142 ns of setup and
+  0.223 ns of hold, RGMII 0.464 and 0.202 ns receive and 0.123 ns transmit,
+  DAC pairs 0.238 and 0.146 ns, the frame-sync capture 0.908 ns of setup
+  and 0.579 ns of hold, and hold 0.130 ns after 0.2 ns of assumed tree
+  skew (0.002 ns on seeds 3 and 11). Assumed figures are marked in
   doc/spec/host-port.rst, doc/spec/output.rst, doc/spec/memory.rst and
   doc/spec/clocking.rst.
-- **Verification outside CI.** The benches cover 97.85% of the RTL's lines,
-  the host port counted from the cases that drive its pins
-  (runs/coverage.md). `make netlist-smoke` passes `tb-top-mix` and `make
-  netlist-host` passes `tb-top-host` on the netlist of `make synth`
-  (runs/netlist-smoke.md), all on commit `4631c69`. `tb-top-xcheck` shows no unknown control output
+- **Verification outside CI.** On the mended design the benches cover
+  97.54% of the RTL's lines, the host port counted from the cases that
+  drive its pins, and `make netlist-host` passes `tb-top-host` on the
+  netlist of `make synth` (runs/release-checks.md). `make netlist-smoke`
+  failed to build its bench on the netlist of `10701d7`, because the DAC
+  unlock case named the PLL instance as in the RTL; `bde7846` mends the
+  bench, and its rerun had not finished when this was written.
+  `make top-case-plants` shows the two checks of the new cases that pass on
+  the unmended design failing on a planted fault (runs/top-case-plants.md). `tb-top-xcheck` shows no unknown control output
   after reset in a four-state Icarus run. Both Murphi models of the host
   protocol pass, now with the host-reset rule, and the eleven broken variants
   are caught. CI plants the fault table and 21 constraint faults and
   catches each.
 - **Hand-off.** `doc/handoff.rst` gives the speed grade, the pin and bank
   plan, the clock and reset plan with the PLL settings and phases, the
-  floorplan, and the start-up register sequence. Its routed figures are
-  still those of run 10 at grade 8.
+  floorplan, and the start-up register sequence, with the routed figures
+  of run 16 at grade 7.
 
 ### Open
 
-- Closure of the whole design at grade 7 (known issues), so release 2.0
-  is not made.
+- Release 2.0 is not tagged: the `clk_dp` margin is 0.6% on the committed
+  seed, and the whole cluster and the memory side each miss their
+  out-of-context target on one seed (known issues).
 - The per-stream Doppler offset is not started.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Closure at grade 7 | not shown. Run 15 (commit `95250f6`, runs/pnr-15-grade7.md) met every clock and post-route check on seed 4 (`clk_eth_rx` 127.02 MHz), but the committed seed 1 missed `clk_eth_rx` at 123.02 MHz, on the receive path of run 14: receive logic pulled from the RGMII pins towards the receive FIFO's block RAMs near the middle of the die. Seed 2 had not finished router1 after three hours and seed 3 stalled in the static placer's strict legalisation, as run 13's seed 2 did. A placement trial with those block RAMs beside the pins raised the placer's `clk_eth_rx` estimate from 80.9 to 149.5 MHz but lowered `clk_sys` from 108.0 to 76.1 MHz, so the move needs a register stage between the receive parser and its `clk_sys` consumers as well; that is the next step (runs/pnr-14-grade7.md). The RTL commits `7c3ebeb` and `3734a06`, after the laid-out commit, need a run of their own |
-| Grid fetch out of context | after the short-frame mend the fetch reaches 163.69 MHz on its committed seed 1 at grade 7 against 166 MHz (169.49 to 177.37 on seeds 2 to 4), on a drain path (`drain_slot` to `out_final`) that the mend did not touch; the placement moved |
+| `clk_dp` margin at grade 7 | run 16's committed seed meets `clk_dp` by 0.6% (92.69 MHz against 92.17), seed 3 by 1.0%, seed 4 by 7.2% and seed 11 by 11.8%, and seed 9 misses at 88.27 MHz. On every finished seed the worst `clk_dp` path runs through the factor engine's stream pick and the `increment_switch` test into `step_increment`, most often from the scheduler's walk pointer, the path that the rotation-factor mend added. Registering that decision a cycle ahead is the next step (runs/pnr-16-grade7.md). `clk_eth_rx` met on four of the five finished seeds (125.64 to 134.84 MHz, 117.51 on seed 9), and seed 4 missed `clk_sys` at 121.43 MHz on a grid fetch path through the enable mend's `frame_ahead` test, on the receive path of runs 14 and 15, for which the receive FIFO beside the RGMII pins and a register stage towards `clk_sys` remain the known remedy (runs/pnr-14-grade7.md) |
+| Placer stalls | the static placer's strict legalisation stalled on seeds 2, 6, 7 and 8 of run 16, as on one seed each of runs 13 and 15, and those seeds were stopped after 17 minutes in it. `make full` waits for every seed, so a stalled seed has to be stopped by hand, and it then counts as failed |
+| Whole cluster out of context | after the mends the cluster reaches 119.55 MHz on seed 1 at grade 7 against 123 MHz and 123.67 MHz on seed 2 (125.1 and 132.3 before). Seed 1's worst path is a playout multiplier placed 3.35 ns of routing from its input register; seed 2's runs through the enable mend's `stream_parked` test (runs/unit-ooc-mended.md) |
 | Two playlist bases before a swap | `swap_pending` drops for one `clk_sys` cycle between the two swaps, so a status snapshot can show it clear for about 0.1 us while the later base still waits (doc/interface.rst). No test writes two bases before the first swap |
 | Settings take point | a set that reaches the datapath in the last 1,024 samples of a frame is taken a frame later, and a take while stopped within 2.77 us of the start moves the start to the next pulse, because the rotation factors of the primed symbols are worked out again (doc/interface.rst). The bound of 701 samples between a factor job and its symbol is asserted in `tb-cluster` only, and no case commits within 33 us of a boundary |
 | Memory reset | the reset waits for the host write buffer to drain and has no time-out, so a hung SDRAM controller would hold the reset and the datapath restart. A system PLL loss of lock resets at once and can lose up to 512 acknowledged bytes, with a new host session |
 | DAC unlock | a lock loss is recorded 0.8 us late, after the reference has been seen good for 48 `clk_ctl` cycles. A reference that leaves its band and makes the PLL lose lock before the 1 ms measurement ends is recorded as `dac_unlock` as well as `reference_out_of_band` |
-| CI time | the last `.ci/run` took about 35 minutes with other simulations beside it, against the twenty that CI aims at; `tb-top-latency` (19 min) and `tb-top-enable-play` (15 min) are the longest checks |
-| New top-level cases | `tb-top-late-pulse` hits the lost missing pulse on this design only on the second of its two trials with seed 1, because the loss depends on where the status handshake is when the slip restarts the datapath; a pulse three periods late is not in the case. `tb-top-host-memory-reset` loses writes on the unmended design only in the rounds with the reset queued behind the last write. The checks of these cases that pass on the unmended design (0x24 after a real unlock, no reply to a frame with a bad first octet) have not been seen to fail on a bad input |
+| CI time | the last `.ci/run` took 1,952 s (33 minutes) with netlist simulations and place-and-route seeds beside it, against the twenty minutes that CI aims at. The longest checks are `tb-top-latency` (1,088 s) and `tb-top-late-pulse` (1,046 s), which waits a whole frame for each of its three late pulses |
+| New top-level cases | `tb-top-late-pulse` tries pulses one, two and three periods late, but on the unmended design only the two-period trial loses the missing pulse with seed 1, because the loss depends on where the status handshake is when the slip restarts the datapath (runs/top-case-plants.md). `tb-top-host-memory-reset` loses writes on the unmended design only in the rounds with the reset queued behind the last write |
 | Parked streams | a park reaches the clusters 2 to 4 us after the table read, a settle time estimated from the ring loader's head pass and not measured. A stream listed again during priming, a retire followed by a rejoin at the next swap, and a late join are not tested |
 | Short frames | a stream with short frames takes a new playlist up to two frames before the others, at a slot that may be inside its frame. Its `GRID_WAIT_WORST` can read high, because its ring never fills |
 | Doppler offset | not started; it follows release 2.0 |
-| Memory side out of context | `memory_core` reaches 162.2 and 156.6 MHz on seeds 1 and 2 at grade 7 against the 166 MHz that leaves a unit a third above `clk_sys` (runs/memory-ooc.md). Three attempts were made: the SDRAM command decided a cycle ahead, the block RAM reads taken from the DP16KD output register, and the fetch's selects registered ahead. The controller with host access alone reaches 168.9 to 174.8 MHz and the fetch alone 169.4 MHz, but together the controller's choice through the fetch's issue into the write buffer's read-ahead address (6.16 ns), and the fetch's staging write enable into its allocation (6.39 ns), are left |
-| Congestion in the middle of the die | router2's heat map of the grade-7 design puts the worst 8 by 8 blocks in the middle, at x 64 to 79, y 40 to 55, over the grid rings of clusters 2 and 3 and the memory side's outputs (runs/pnr-13-grade7.md). router1 took 2,089 to 8,843 s on the seeds of run 15 that finished |
-| Hold | `flow/hold_report.py` checks hold after routing because nextpnr-ecp5 does not. Pips without a timing figure count as zero delay, the global tree skew is an assumed 0.2 ns, and the least slack at grade 7, a flip-flop into a DP16KD data input, is 0.002 ns after that allowance |
+| Memory side out of context | `memory_core` reaches 163.3 and 166.2 MHz on seeds 1 and 2 at grade 7 on the mended design (162.2 and 156.6 before), against the 166 MHz that leaves a unit a third above `clk_sys`. Seed 1's worst path runs from host access's `word_next` into a `host_rd_valid` enable, 4.62 ns of its 6.12 ns in routing (runs/unit-ooc-mended.md). The controller with host access alone reaches 171.4 and 177.9 MHz and the fetch alone 170.3 and 173.0. Three earlier attempts are in runs/memory-ooc.md: the SDRAM command decided a cycle ahead, the block RAM reads taken from the DP16KD output register, and the fetch's selects registered ahead |
+| Congestion in the middle of the die | router2's heat map of the grade-7 design puts the worst 8 by 8 blocks in the middle, at x 64 to 79, y 40 to 55, over the grid rings of clusters 2 and 3 and the memory side's outputs (runs/pnr-13-grade7.md). router1 took 3,457 to 9,792 s on the seeds of run 16 that finished |
+| Hold | `flow/hold_report.py` checks hold after routing because nextpnr-ecp5 does not. Pips without a timing figure count as zero delay, the global tree skew is an assumed 0.2 ns, and the least slack of run 16 is 0.130 ns on the committed seed and 0.002 ns on seeds 3 and 11 after that allowance (on seed 3 a grid fetch flip-flop into a DP16KD data input) |
 | Assumed interface figures | PLL phase error (including the DAC PLL's input-to-output phase with internal feedback at the frame-sync capture, 0.5 ns either way), clock-tree skew, DELAYG tap spread (RGMII), the ODDRX2F skew at grade 7, package and board skews (DAC, frame sync), the ECLKSYNCB, CLKDIVF, bridge, DCCA and STOP figures of the edge-clock crossings, and the edge clock's own grade-7 limit (the gearing cell's pulse width is applied to the whole path) are assumed, each with the margin that covers it in its document. The 40/60 split of an odd PLL divider is the bench model's, not a device figure, and no output uses an odd divider since release 2.0 |
-| Unit sizes against the customer's estimates | IFFT engine 6,671 LUT4 against 6,500, cluster front 1,196 against 1,000, scheduler 1,172 against 600, playout stage 1,977 against 1,800, memory side 6,275 against 3,500, host port 3,769 against 3,000, and 3 EBRs more per cluster than planned (window table, suffix store, descriptor store). Every unit is within a tenth of release 1.0, the IFFT engine's flip-flops only 26 cells under that limit |
+| Unit sizes against the customer's estimates | IFFT engine 6,671 LUT4 against 6,500, cluster front 1,196 against 1,000, scheduler 1,182 against 600, playout stage 2,076 against 1,800, memory side 6,321 against 3,500, host port 3,771 against 3,000 (`unit-growth-check` on `bde7846`), and 3 EBRs more per cluster than planned (window table, suffix store, descriptor store). Every unit is within a tenth of release 1.0, the IFFT engine's flip-flops only 26 cells under that limit |
 | Bench limits | in `tb-top-resets` bits in the period cut short by a clock stop are not compared, and the ready check knows only the two initialization waits (doc/verification-top.rst). The bench's system PLL model can cut a clock period short when it locks; the SDRAM model judges the clock only while CKE is high. The two-clock block RAM's behavioural model cannot flag a read that meets a write across the two clocks. The grid wait carried from one grid to the next is exercised only during priming, before the statistics are cleared, and no committed check covers it. No top-level case reads `ROW_CROSSINGS`; `fetch-rows` covers it at the memory side |
+| Netlist smoke test on the mended design | not yet shown. `make netlist-smoke` on `10701d7` failed to build its bench on the netlist (the DAC unlock case named the PLL instance as in the RTL). Commit `bde7846` mends the bench; its rerun had not finished when this was written (runs/release-checks.md) |
 | Netlist and coverage limits | `netlist-host` runs `tb-top-host` only; the protocol case forces an internal sequence number by name and cannot run on the netlist. Two host-port lines (a wrong protocol version, a frame dropped for its length) are reached only by the port's own bench, not through the pins |
 | Protocol models | the host-reset command is issued only in the first session of each model, to keep the state space small |

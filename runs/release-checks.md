@@ -49,3 +49,29 @@ none failed in each mix, the same grid waits (1,155, 1,881, 446 and 452
 netlist of `make synth` (741,684 passed, 0 failed, both sides matching the
 RTL run) in 55 min 51 s. `netlist-host`, the upload case and the protocol
 models were not repeated on this commit.
+
+## Repeated on the mended design, commit 10701d7
+
+The checks outside CI ran again on a clean clone of commit `10701d7`, the
+RTL of run 16, in two chains side by side beside its eight full-size seeds.
+
+| Command | Result | Wall time |
+|---|---|---|
+| `make coverage COVERAGE_JOBS=3` | 97.54% of the RTL's lines (4,283 of 4,391), top-level cases alone 97.38%, every bench 97.61% | 75 min 53 s |
+| `make tb-top-fullload` | 11,800,897 passed, 0 failed; grid wait 1,155 of 4,461, SDRAM busy 43.2% | 12 min 19 s |
+| `make tb-top-fullload-worst-mix` | 11,800,897 passed, 0 failed; grid wait 1,881, busy 46.1% | 11 min 11 s |
+| `make tb-top-fullload-all-512` | 11,800,897 passed, 0 failed; grid wait 446, busy 48.4% | 8 min 57 s |
+| `make tb-top-fullload-all-512e` | 11,800,897 passed, 0 failed; grid wait 452, busy 43.4% | 7 min 56 s |
+| `make tb-top-refloss` | 7,430,810 passed, 0 failed | 34 min 44 s |
+| `make model` | both Murphi models pass (2,050,788 and 94,331 states), 14 protocol case files without error | 1 min 53 s |
+| `make model-negative` | the eleven broken variants are each caught | 1 min 39 s |
+| `make tb-top-host-upload` | 11,900,808 passed, 0 failed | 16 min 51 s |
+| `make netlist-smoke` | failed on `10701d7`: the bench did not build on the netlist, because the DAC unlock case names the PLL instance `dac_pll.pll`, which the netlist spells as an escaped identifier. Commit `bde7846` reaches the escaped name in the netlist build, and the rerun on it had not finished when this record was written | 12 min 24 s to the failure |
+| `make netlist-host` | `tb-top-host` on the netlist with the real host port: 765,986 passed, 0 failed (RTL 766,330), both sides matching the RTL run | 124 min 5 s |
+
+The wall times are 1.5 to 2.2 times those of the runs above because of
+the load beside them. The coverage figure is a little lower than release
+1.0's 97.85%, with 114 more lines instrumented. The largest uncovered
+regions are the edge-clock start-up's fault branches, three host
+command branches and the grid fetch's symbol-length function (lines 144
+to 150).
