@@ -151,11 +151,11 @@ release 1.0 are in runs/pnr-10-grade8.md.
   doc/spec/clocking.rst.
 - **Verification outside CI.** On the mended design the benches cover
   97.54% of the RTL's lines, the host port counted from the cases that
-  drive its pins, and `make netlist-host` passes `tb-top-host` on the
-  netlist of `make synth` (runs/release-checks.md). `make netlist-smoke`
-  failed to build its bench on the netlist of `10701d7`, because the DAC
-  unlock case named the PLL instance as in the RTL; `bde7846` mends the
-  bench, and its rerun had not finished when this was written.
+  drive its pins, and `make netlist-smoke` passes `tb-top-mix` and `make
+  netlist-host` passes `tb-top-host` on the netlist of `make synth`
+  (runs/release-checks.md). The smoke test needed the bench mend of
+  `bde7846`, because the DAC unlock case named the PLL instance as in the
+  RTL.
   `make top-case-plants` shows the two checks of the new cases that pass on
   the unmended design failing on a planted fault (runs/top-case-plants.md). `tb-top-xcheck` shows no unknown control output
   after reset in a four-state Icarus run. Both Murphi models of the host
@@ -196,6 +196,5 @@ release 1.0 are in runs/pnr-10-grade8.md.
 | Assumed interface figures | PLL phase error (including the DAC PLL's input-to-output phase with internal feedback at the frame-sync capture, 0.5 ns either way), clock-tree skew, DELAYG tap spread (RGMII), the ODDRX2F skew at grade 7, package and board skews (DAC, frame sync), the ECLKSYNCB, CLKDIVF, bridge, DCCA and STOP figures of the edge-clock crossings, and the edge clock's own grade-7 limit (the gearing cell's pulse width is applied to the whole path) are assumed, each with the margin that covers it in its document. The 40/60 split of an odd PLL divider is the bench model's, not a device figure, and no output uses an odd divider since release 2.0 |
 | Unit sizes against the customer's estimates | IFFT engine 6,671 LUT4 against 6,500, cluster front 1,196 against 1,000, scheduler 1,182 against 600, playout stage 2,076 against 1,800, memory side 6,321 against 3,500, host port 3,771 against 3,000 (`unit-growth-check` on `bde7846`), and 3 EBRs more per cluster than planned (window table, suffix store, descriptor store). Every unit is within a tenth of release 1.0, the IFFT engine's flip-flops only 26 cells under that limit |
 | Bench limits | in `tb-top-resets` bits in the period cut short by a clock stop are not compared, and the ready check knows only the two initialization waits (doc/verification-top.rst). The bench's system PLL model can cut a clock period short when it locks; the SDRAM model judges the clock only while CKE is high. The two-clock block RAM's behavioural model cannot flag a read that meets a write across the two clocks. The grid wait carried from one grid to the next is exercised only during priming, before the statistics are cleared, and no committed check covers it. No top-level case reads `ROW_CROSSINGS`; `fetch-rows` covers it at the memory side |
-| Netlist smoke test on the mended design | not yet shown. `make netlist-smoke` on `10701d7` failed to build its bench on the netlist (the DAC unlock case named the PLL instance as in the RTL). Commit `bde7846` mends the bench; its rerun had not finished when this was written (runs/release-checks.md) |
 | Netlist and coverage limits | `netlist-host` runs `tb-top-host` only; the protocol case forces an internal sequence number by name and cannot run on the netlist. Two host-port lines (a wrong protocol version, a frame dropped for its length) are reached only by the port's own bench, not through the pins |
 | Protocol models | the host-reset command is issued only in the first session of each model, to keep the state space small |

@@ -66,7 +66,7 @@ RTL of run 16, in two chains side by side beside its eight full-size seeds.
 | `make model` | both Murphi models pass (2,050,788 and 94,331 states), 14 protocol case files without error | 1 min 53 s |
 | `make model-negative` | the eleven broken variants are each caught | 1 min 39 s |
 | `make tb-top-host-upload` | 11,900,808 passed, 0 failed | 16 min 51 s |
-| `make netlist-smoke` | failed on `10701d7`: the bench did not build on the netlist, because the DAC unlock case names the PLL instance `dac_pll.pll`, which the netlist spells as an escaped identifier. Commit `bde7846` reaches the escaped name in the netlist build, and the rerun on it had not finished when this record was written | 12 min 24 s to the failure |
+| `make netlist-smoke` | failed on `10701d7`: the bench did not build on the netlist, because the DAC unlock case names the PLL instance `dac_pll.pll`, which the netlist spells as an escaped identifier. Commit `bde7846` reaches the escaped name in the netlist build, and on a clone of it, with run 16's synthesis copied in, `tb-top-mix` passed on that netlist: 741,684 passed, 0 failed (RTL 741,678), both sides matching the RTL run | 12 min 24 s to the failure, 85 min 7 s on `bde7846` |
 | `make netlist-host` | `tb-top-host` on the netlist with the real host port: 765,986 passed, 0 failed (RTL 766,330), both sides matching the RTL run | 124 min 5 s |
 
 The wall times are 1.5 to 2.2 times those of the runs above because of
