@@ -31,7 +31,7 @@ soon as the checks it depends on have ended, and compares the failures with
 `tests/known_misses.txt`. A listed miss
 that starts passing fails the run until it is removed from the list. The
 last line reads `checks: N passed, M failed`. On this machine a clean
-checkout took 1,952 s with other simulations and place-and-route runs beside it (commit `bde7846`).
+checkout took 1,769 s with nothing else running (commit `1e8425b`).
 
 | Target | What it does |
 |---|---|
@@ -72,9 +72,8 @@ changes comments, tests or documents only. The `clk_dp` margin is small
 (92.69 MHz against 92.17 on the committed seed), and two units miss their
 out-of-context target on one of two seeds (known issues), so release 2.0
 has not been tagged. The test figures come from `.ci/run` on a clean clone
-of commit `bde7846` with an empty `HOME`: 52 checks passed, none failed,
-in 1,952 s, while the machine also ran netlist simulations and
-place-and-route seeds. The cases of the
+of commit `1e8425b` with an empty `HOME`: 52 checks passed, none failed,
+in 1,769 s. The cases of the
 mends are `tb-top-enable-play`, `tb-top-enable-start`,
 `tb-top-short-frames`, `tb-top-dac-unlock`, `tb-top-late-pulse`,
 `tb-top-host-preamble` and `tb-top-host-memory-reset`
@@ -185,7 +184,7 @@ release 1.0 are in runs/pnr-10-grade8.md.
 | Settings take point | a set that reaches the datapath in the last 1,024 samples of a frame is taken a frame later, and a take while stopped within 2.77 us of the start moves the start to the next pulse, because the rotation factors of the primed symbols are worked out again (doc/interface.rst). The bound of 701 samples between a factor job and its symbol is asserted in `tb-cluster` only, and no case commits within 33 us of a boundary |
 | Memory reset | the reset waits for the host write buffer to drain and has no time-out, so a hung SDRAM controller would hold the reset and the datapath restart. A system PLL loss of lock resets at once and can lose up to 512 acknowledged bytes, with a new host session |
 | DAC unlock | a lock loss is recorded 0.8 us late, after the reference has been seen good for 48 `clk_ctl` cycles. A reference that leaves its band and makes the PLL lose lock before the 1 ms measurement ends is recorded as `dac_unlock` as well as `reference_out_of_band` |
-| CI time | the last `.ci/run` took 1,952 s (33 minutes) with netlist simulations and place-and-route seeds beside it, against the twenty minutes that CI aims at. The longest checks are `tb-top-latency` (1,088 s) and `tb-top-late-pulse` (1,046 s), which waits a whole frame for each of its three late pulses |
+| CI time | the last `.ci/run` took 1,769 s (29 minutes) on an otherwise idle machine, against the twenty minutes that CI aims at. The longest checks are `tb-top-latency` (946 s) and `tb-top-late-pulse` (969 s), which waits a whole frame for each of its three late pulses |
 | New top-level cases | `tb-top-late-pulse` tries pulses one, two and three periods late, but on the unmended design only the two-period trial loses the missing pulse with seed 1, because the loss depends on where the status handshake is when the slip restarts the datapath (runs/top-case-plants.md). `tb-top-host-memory-reset` loses writes on the unmended design only in the rounds with the reset queued behind the last write |
 | Parked streams | a park reaches the clusters 2 to 4 us after the table read, a settle time estimated from the ring loader's head pass and not measured. A stream listed again during priming, a retire followed by a rejoin at the next swap, and a late join are not tested |
 | Short frames | a stream with short frames takes a new playlist up to two frames before the others, at a slot that may be inside its frame. Its `GRID_WAIT_WORST` can read high, because its ring never fills |
