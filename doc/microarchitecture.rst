@@ -319,6 +319,18 @@ decision or the decision stalls a cycle. The cases below name which.
    * - Host receive
      - checksum and parse in the receive cycle
      - pipelined, and a frame's sequence number is compared with the committed value after the bypass of a commit in the same cycle
+   * - Factor increment
+     - the stream's increment taken with the stream pick
+     - the increment in force and the committed one are both taken with the stream pick, and the choice between them by ``increment_switch`` and the symbol's stamp is registered with them and applied in the next cycle, before the first phase step
+   * - Walk take
+     - ``entry_valid`` compared from the read and walk pointers
+     - ``entry_valid`` is a register kept equal to that compare, so the walker's take, through the playout's ``start_held``, starts from registers (a simulation check compares the two in every cycle)
+   * - Rotation products
+     - one operand register feeding two multipliers
+     - each of the four multipliers has its own copy of both operands, so every copy can be placed beside its multiplier
+   * - Swap frame
+     - the walk's frame compared with the swap frame in the cycle of the phase decision
+     - the compare, with the end-of-frame slot term, registered a step earlier from the same context registers
 
 Scheduler and front
 ~~~~~~~~~~~~~~~~~~~

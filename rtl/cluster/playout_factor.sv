@@ -11,8 +11,11 @@
 // A committed set that is not yet in force reaches us as increment_next,
 // and while increment_switch is high the next frame boundary is the next
 // subframe start. A symbol whose stamp is below 16,384 then starts after
-// that boundary and takes the new increment. A restart
-// drops the job in progress, because its increment is no longer in force.
+// that boundary and takes the new increment. Both increments are captured
+// with the stream pick and the choice between them is made in the next
+// cycle, because the stamp test behind the pick does not fit in one. A
+// restart drops the job in progress, because its increment is no longer in
+// force.
 module playout_factor
   import dursey_pkg::*;
 (
@@ -274,7 +277,8 @@ module playout_factor
 
   // operands and lower half
   logic [2:0]  early_stamp;
-  logic        after_boundary;
+  logic        take_next;
+  logic [31:0] increment_after;
   logic [14:0] start_sample;
   logic [7:0]  start_cp;
   logic [15:0] body_sum;
@@ -283,12 +287,13 @@ module playout_factor
   assign body_sum = 16'(start_sample) + 16'(start_cp);
 
   assign early_stamp = {!symbol_start[2][14], !symbol_start[1][14], !symbol_start[0][14]};
-  assign after_boundary = increment_switch && early_stamp[pick];
 
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
-        step_increment <= after_boundary ? increment_next[pick] : increment[pick];
+        step_increment <= increment[pick];
+        increment_after <= increment_next[pick];
+        take_next <= increment_switch && early_stamp[pick];
         start_sample <= symbol_start[pick];
         start_cp <= cp_len[pick];
         multiplier_gain <= gain[pick];
@@ -302,6 +307,8 @@ module playout_factor
         // index. A disabled phase runs the steps on zero.
         if (enable) begin
           low <= low + 20'd16;
+          if (take_next)
+            step_increment <= increment_after;
         end else begin
           low <= '0;
           step_increment <= '0;

@@ -199,11 +199,14 @@ module symbol_scheduler
     logic        room_fits;
     logic [9:0]  credit;
     logic [4:0]  write_pointer;
-    logic [4:0]  walk_pointer;
+    logic [3:0]  walk_pointer;
     logic [4:0]  read_pointer;
     logic        queue_full;
     logic [3:0]  launch_blocks;
     logic        open;
+    logic        walk_waiting;
+    logic        walk_advance;
+    logic        entry_pop_taken;
 
     // admission
     assign head_points = 12'(size_points(head_params[t].size));
@@ -242,7 +245,6 @@ module symbol_scheduler
       end
 
     assign entry_word = entry_memory[read_pointer[3:0]];
-    assign entry_valid[t] = read_pointer != walk_pointer;
     assign entry_start[t] = start_memory[read_pointer[3:0]];
 
     always_comb begin
@@ -259,9 +261,50 @@ module symbol_scheduler
       end else begin
         if (admit[t])
           write_pointer <= write_pointer + 5'd1;
-        if (entry_pop[t] && entry_valid[t])
+        if (entry_pop_taken)
           read_pointer <= read_pointer + 5'd1;
       end
+
+    // entries admitted and not yet walked, and walked and not yet popped
+    // Both flags are registers kept equal to a pointer compare, because the
+    // compares fed the walker's own take decision, through the playout's
+    // start_held and entry_pop, in the same cycle. Neither distance can reach
+    // 17, so the walk pointer needs no wrap bit and a distance of exactly one
+    // is seen modulo 16.
+    assign entry_pop_taken = entry_pop[t] && entry_valid[t];
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        walk_waiting <= 1'b0;
+        entry_valid[t] <= 1'b0;
+      end else begin
+        if (admit[t] && !walk_advance)
+          walk_waiting <= 1'b1;
+        else if (walk_advance && !admit[t] && write_pointer[3:0] == walk_pointer + 4'd1)
+          walk_waiting <= 1'b0;
+        if (walk_advance && !entry_pop_taken)
+          entry_valid[t] <= 1'b1;
+        else if (entry_pop_taken && !walk_advance && walk_pointer == read_pointer[3:0] + 4'd1)
+          entry_valid[t] <= 1'b0;
+      end
+
+`ifndef SYNTHESIS
+    // both flags against counts of their own
+    int waiting_count;
+    int walked_count;
+
+    always @(posedge clk or posedge rst)
+      if (rst) begin
+        waiting_count <= 0;
+        walked_count <= 0;
+      end else begin
+        if (walk_waiting != (waiting_count != 0) || entry_valid[t] != (walked_count != 0))
+          $error("symbol_scheduler: stream %0d walk_waiting %0b with %0d waiting, entry_valid %0b with %0d walked",
+                 t, walk_waiting, waiting_count, entry_valid[t], walked_count);
+        waiting_count <= waiting_count + int'(admit[t]) - int'(walk_advance);
+        walked_count <= walked_count + int'(walk_advance) - int'(entry_pop_taken);
+      end
+`endif
 
     // forecast walker
     // Before launch it runs ahead over the first LEAD samples as soon as
@@ -273,13 +316,11 @@ module symbol_scheduler
     logic [1:0]  walk_size;
     logic [9:0]  prewalk;
     logic [9:0]  walk_shape;
-    logic        walk_waiting;
     logic        walk_step;
     logic        walk_take;
     logic        walk_credit;
 
-    assign walk_shape = shape_memory[walk_pointer[3:0]];
-    assign walk_waiting = walk_pointer != write_pointer;
+    assign walk_shape = shape_memory[walk_pointer];
     assign walk_step = running ? step_tick
                      : prewalk != LEAD_COUNT && (walk_mode != WALK_NONE || walk_waiting);
     // A stream that starts again after it was parked takes its first symbol
@@ -287,11 +328,12 @@ module symbol_scheduler
     assign walk_take = walk_mode == WALK_NONE && walk_waiting
                        && (!running || !start_held[t] || frame_ahead);
     assign walk_credit = walk_step && walk_mode == WALK_BODY;
+    assign walk_advance = walk_step && walk_mode == WALK_NONE && walk_take;
     assign walk_settled[t] = parked_idle[t] | prewalk == LEAD_COUNT;
 
     always_ff @(posedge clk)
       if (walk_step && walk_take)
-        start_memory[walk_pointer[3:0]] <= running ? forecast_position : 15'(prewalk);
+        start_memory[walk_pointer] <= running ? forecast_position : 15'(prewalk);
 
     // parked with nothing left for the walker
     assign parked_idle[t] = stream_parked[t] && !head_valid[t] && !walk_waiting
@@ -302,7 +344,7 @@ module symbol_scheduler
         walk_mode <= WALK_NONE;
         walk_left <= 11'd0;
         walk_size <= SIZE_512;
-        walk_pointer <= 5'd0;
+        walk_pointer <= 4'd0;
         prewalk <= 10'd0;
       end else if (walk_step) begin
         if (!running)
@@ -313,7 +355,7 @@ module symbol_scheduler
               walk_mode <= WALK_PREFIX;
               walk_left <= 11'(walk_shape[7:0]) - 11'd1;
               walk_size <= walk_shape[9:8];
-              walk_pointer <= walk_pointer + 5'd1;
+              walk_pointer <= walk_pointer + 4'd1;
             end
           WALK_PREFIX:
             if (walk_left == 11'd1) begin

@@ -706,8 +706,7 @@ module grid_fetch #(
   logic q_record_more;
   logic q_slot_end;
   logic [7:0] q_symbols_next;
-  logic q_frame_ahead;
-  logic q_frame_behind_one;
+  logic q_swap_frame;
   logic q_head_known;
   logic q_table_enabled;
 
@@ -823,12 +822,13 @@ module grid_fetch #(
       q_table_enabled <= op_payload[40] && op_payload[39:24] != 16'd0;
       q_symbols_next <= ctx.symbols_left - 8'd1;
 
-      // frame after the slot against the swap frame, without a second sum
+      // The walk's frame against the swap frame is settled here, a step before the
+      // phase decision that uses it: at or past the swap frame, or one frame short
+      // of it at an end-of-frame slot.
       begin
         logic [7:0] difference;
         difference = r_frame - swap_frame;
-        q_frame_ahead <= !difference[7];
-        q_frame_behind_one <= difference == 8'hFF;
+        q_swap_frame <= !difference[7] || (ctx.slot_eof && difference == 8'hFF);
       end
 
       first_word = {ctx.record_issued, 1'b0};
@@ -899,7 +899,7 @@ module grid_fetch #(
       mark_next <= release_needed;
       row_cross <= op_grid && 11'(q_record_start[8:0]) + 11'(r_record_words) > 11'd512;
       swap_here = swap_pending && !r_on_current
-                  && (q_frame_ahead || (ctx.slot_eof && q_frame_behind_one) || late_window);
+                  && (q_swap_frame || late_window);
 
       do_complete <= complete;
       do_release <= op_release;
@@ -1525,17 +1525,26 @@ module grid_fetch #(
   // The low half of a word is read only on the drain's own parity and waits for its
   // word to arrive, the high half follows on the next cycle. Whether the next word
   // has arrived is registered a cycle ahead: arrival only grows, and the word to
-  // read next only moves when the drain reads.
+  // read next only moves when the drain reads. The word count it is compared with,
+  // (drain_half + 1) / 2, is kept in a register of its own beside drain_half.
   logic [1:0] next_arrived;
+  logic [5:0] drain_next_word [2];
 
   always_ff @(posedge clk_sys or posedge rst_sys) begin
     if (rst_sys) begin
       next_arrived <= '0;
     end else begin
       for (int d = 0; d < 2; d++)
-        next_arrived[d] <= slot_arrived[drain_slot[d]] > 6'((drain_half[d] + 6'd1) >> 1);
+        next_arrived[d] <= slot_arrived[drain_slot[d]] > drain_next_word[d];
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_sys)
+    for (int d = 0; d < 2; d++)
+      if (drain_next_word[d] != 6'((drain_half[d] + 6'd1) >> 1))
+        $error("grid_fetch: drain %0d next word %0d at half %0d", d, drain_next_word[d], drain_half[d]);
+`endif
 
   // The grid length of a drain's slot, one cycle behind the slot's field. A first
   // run learns it with word 1 and needs it from word 10 on, so the copy is never
@@ -1579,6 +1588,7 @@ module grid_fetch #(
         drain_stream[d] <= '0;
         drain_entry[d] <= '0;
         drain_half[d] <= '0;
+        drain_next_word[d] <= '0;
         drain_last_half[d] <= '0;
         drain_word[d] <= '0;
         drain_index[d] <= '0;
@@ -1613,12 +1623,14 @@ module grid_fetch #(
           drain_entry[d] <= slot_entry[slot];
           drain_frame_end[d] <= slot_frame_end[slot];
           drain_half[d] <= '0;
+          drain_next_word[d] <= '0;
           drain_last_half[d] <= {slot_len[slot], 1'b1};
           drain_word[d] <= slot_first_word[slot];
           drain_index[d] <= slot_first_index[slot];
           drain_ring[d] <= slot_first_ring[slot];
         end else if (drain_read[d]) begin
           drain_half[d] <= drain_half[d] + 6'd1;
+          drain_next_word[d] <= 6'((6'(drain_half[d] + 6'd1) + 6'd1) >> 1);
           drain_word[d] <= drain_word[d] + 11'd1;
           if (!in_descriptor) begin
             drain_index[d] <= drain_index[d] + 11'd1;
