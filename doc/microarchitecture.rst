@@ -323,8 +323,11 @@ decision or the decision stalls a cycle. The cases below name which.
      - the stream's increment taken with the stream pick
      - the increment in force and the committed one are both taken with the stream pick, and the choice between them by ``increment_switch`` and the symbol's stamp is registered with them and applied in the next cycle, before the first phase step
    * - Walk take
-     - ``entry_valid`` compared from the read and walk pointers
-     - ``entry_valid`` is a register kept equal to that compare, so the walker's take, through the playout's ``start_held``, starts from registers (a simulation check compares the two in every cycle)
+     - ``walk_waiting`` and ``entry_valid`` compared from the write, walk and read pointers
+     - both are registers set and cleared with the pointers, so the walker's take, also through the playout's ``start_held`` and ``entry_pop``, starts from registers. The walk pointer has no wrap bit, since neither distance can reach 17, and a simulation check compares both flags with counts of their own in every cycle
+   * - Drain arrival
+     - the drain's next word, ``(drain_half + 1) / 2``, summed in the compare with the words arrived
+     - the next word kept in a register beside ``drain_half``, with a simulation check
    * - Rotation products
      - one operand register feeding two multipliers
      - each of the four multipliers has its own copy of both operands, so every copy can be placed beside its multiplier
