@@ -36,6 +36,11 @@ def check_log(path, args):
     if failed or not passed:
         problems.append('%d passed, %d failed' % (passed, failed))
 
+    # Icarus reports an $error and carries on, so its lines are counted here.
+    errors = [line for line in lines if line.startswith('ERROR:') or '%Error' in line]
+    if errors:
+        problems.append('%d simulation error lines, the first: %s' % (len(errors), errors[0]))
+
     waits = [int(m.group(1)) for m in (WAIT_LINE.match(line) for line in lines) if m]
     for line in lines:
         if WAIT_LINE.match(line) or ROW_LINE.match(line):
