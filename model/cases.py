@@ -8,10 +8,13 @@ from . import host
 from .content import CP_EXTENDED, CP_LONG, CP_NORMAL, BPSK, PI2_BPSK, QAM16, QAM64, QAM256, QPSK
 from .reference import reference_stream, symbol_evm
 from .stream import run_stream
-from .tables import MAX_CARRIER_BLOCKS
+from .tables import CP_LENGTHS, MAX_CARRIER_BLOCKS, WINDOW_LENGTHS
 
 EVM_LIMIT_DB = -50.0
 DATA_MODULATIONS = (QPSK, QAM16, QAM64, QAM256)
+MODULATIONS = (BPSK, PI2_BPSK, QPSK, QAM16, QAM64, QAM256)
+DMRS_TYPE2_MASKS = (0x333, 0x0CC, 0xCC0)
+PARTIAL_SYMBOLS = 500
 NR_CARRIER_BLOCKS = {512: 24, 1024: 51, 2048: 106}
 
 
@@ -62,9 +65,9 @@ class Builder:
 
     def add(self, size, carrier_blocks, allocations, cp_type=CP_NORMAL, **options):
         options.setdefault("phase_offset", int(self.rng.integers(0, 65536)))
-        descriptor = host.plan_symbol(size, carrier_blocks, allocations, cp_type, **options)
-        self.symbols.append((descriptor, host.random_grid(descriptor, self.rng)))
-        return descriptor
+        symbol = host.random_symbol(size, carrier_blocks, allocations, self.rng, cp_type, **options)
+        self.symbols.append(symbol)
+        return symbol[0]
 
     def increment(self):
         return int(self.rng.integers(1, 1 << 32))
@@ -174,6 +177,62 @@ def low_level_case(seed):
                 builder.symbols, builder.increment(), judged=False)
 
 
+def partial_allocation(rng, carrier_blocks):
+    """Data, a DMRS comb, PTRS or mixed segments over a random range of blocks."""
+    first = int(rng.integers(0, carrier_blocks))
+    last = int(rng.integers(first, carrier_blocks))
+    modulation = int(rng.choice(MODULATIONS))
+    boost_db = float(rng.choice([0.0, 3.0]))
+    kind = int(rng.integers(0, 6))
+    if kind == 0:
+        return host.data(first, last, modulation)
+    if kind == 1:
+        return host.dmrs_type1(first, last, modulation, comb=int(rng.integers(0, 2)),
+                               boost_db=boost_db)
+    if kind == 2:
+        return host.dmrs_type2(first, last, modulation, int(rng.choice(DMRS_TYPE2_MASKS)),
+                               boost_db=boost_db)
+    if kind == 3:
+        return host.with_ptrs(first, last, modulation, stride=int(rng.integers(1, 3)),
+                              subcarrier=int(rng.integers(0, 12)))
+    if kind == 4:
+        # DMRS alone, with the other comb left empty
+        mask = int(rng.choice((0x555, 0xAAA) + DMRS_TYPE2_MASKS))
+        return [host.Allocation(first, last, QPSK, mask)]
+
+    # adjacent segments, each with its own modulation
+    pieces = int(rng.integers(2, 5))
+    cuts = sorted(int(c) for c in rng.choice(np.arange(first + 1, last + 1),
+                                             min(pieces - 1, last - first), replace=False))
+    edges = [first] + cuts + [last + 1]
+    return [host.Allocation(low, high - 1, int(rng.choice(MODULATIONS)))
+            for low, high in zip(edges, edges[1:])]
+
+
+def partial_symbol(rng):
+    """A partly loaded symbol with a random grid, at the nominal output_gain only."""
+    size = int(rng.choice([512, 1024, 2048]))
+    blocks = int(rng.integers(1, MAX_CARRIER_BLOCKS[size] + 1))
+    cp_types = [CP_NORMAL, CP_LONG] + ([CP_EXTENDED] if size == 512 else [])
+    cp_type = int(rng.choice(cp_types))
+    windows = [code for code, length in WINDOW_LENGTHS.items()
+               if length <= CP_LENGTHS[(size, cp_type)]]
+    descriptor = host.plan_symbol(size, blocks, partial_allocation(rng, blocks), cp_type,
+                                  window=int(rng.choice(windows)),
+                                  phase_offset=int(rng.integers(0, 65536)))
+    return descriptor, host.random_grid(descriptor, rng)
+
+
+def partial_case(seed, count=PARTIAL_SYMBOLS):
+    rng = np.random.default_rng(seed)
+    symbols = []
+    for _ in range(count):
+        descriptor, grid = partial_symbol(rng)
+        symbols.append((host.limit_peak(descriptor, grid), grid))
+    return Case("partial-load", "random partly loaded symbols of every size and content",
+                symbols, int(rng.integers(0, 1 << 32)))
+
+
 def all_cases():
     cases = []
     seed = 100
@@ -188,6 +247,7 @@ def all_cases():
     cases.append(dmrs_ptrs_case(300))
     cases.append(edges_case(301))
     cases.append(suffix_case(302))
+    cases.append(partial_case(304))
     cases.append(low_level_case(303))
     return cases
 

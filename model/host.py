@@ -8,10 +8,12 @@ import numpy as np
 from .content import (BPSK, CP_NORMAL, PI2_BPSK, QAM16, QAM64, QAM256, QPSK, SIZE_CODES,
                       Descriptor, Segment)
 from .fixed import log2_size
-from .mapper import implied_grid_bytes
+from .mapper import implied_grid_bytes, map_symbol
+from .reference import OUTPUT_SCALE, exact_body
 from .tables import RECOMMENDED_WINDOW
 
 NOMINAL_RMS = 11552
+PEAK_LIMIT = 2000
 POINT_LIMIT = 131071
 GAIN_LIMIT = 65535
 
@@ -140,8 +142,36 @@ def plan_symbol(size, carrier_blocks, allocations, cp_type=CP_NORMAL, window=Non
                       carrier_blocks=carrier_blocks, segments=segments)
 
 
+def body_peak(descriptor, grid):
+    """Largest body sample magnitude in output LSB, in double precision."""
+    mapped = map_symbol(descriptor, grid)
+    body = exact_body(mapped, descriptor.stage_scale)
+    return float(np.max(np.abs(body))) * descriptor.output_gain * OUTPUT_SCALE
+
+
+def limit_peak(descriptor, grid):
+    """The descriptor with output_gain lowered so that no body sample passes PEAK_LIMIT.
+
+    The magnitude bounds both components at every phase, and the prefix and
+    the window blend only copy and mix body samples, so the whole symbol
+    stays inside the bound.
+    """
+    peak = body_peak(descriptor, grid)
+    if peak <= PEAK_LIMIT:
+        return descriptor
+    output_gain = max(1, math.floor(descriptor.output_gain * PEAK_LIMIT / peak))
+    return descriptor.with_fields(output_gain=output_gain)
+
+
 def random_grid(descriptor, rng):
     return bytes(rng.integers(0, 256, descriptor.grid_bytes, dtype=np.uint8).tolist())
+
+
+def random_symbol(size, carrier_blocks, allocations, rng, cp_type=CP_NORMAL, **options):
+    """A planned symbol with a random grid, as the host uploads it."""
+    descriptor = plan_symbol(size, carrier_blocks, allocations, cp_type, **options)
+    grid = random_grid(descriptor, rng)
+    return limit_peak(descriptor, grid), grid
 
 
 # allocations

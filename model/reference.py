@@ -17,6 +17,13 @@ def exact_bins(mapped):
     return (mapped.level_re + 1j * mapped.level_im) * mapped.gain.astype(np.float64)
 
 
+def exact_body(mapped, stage_scale):
+    """Transform output of one symbol in double precision, in stream-buffer units."""
+    size = mapped.size
+    halvings = bin(stage_scale & (size - 1)).count("1")
+    return np.fft.ifft(exact_bins(mapped)) * size / 2.0 ** halvings
+
+
 def reference_stream(result, increment):
     """Reference samples, in output LSB, of a stream that the model has played.
 
@@ -32,8 +39,7 @@ def reference_stream(result, increment):
         descriptor = symbol.descriptor
         size, cp_len, window_len = parameters.size, parameters.cp_len, parameters.window_len
 
-        halvings = bin(descriptor.stage_scale & (size - 1)).count("1")
-        body = np.fft.ifft(exact_bins(symbol.mapped)) * size / 2.0 ** halvings
+        body = exact_body(symbol.mapped, descriptor.stage_scale)
 
         theta = phase_word(increment, position + cp_len, descriptor.phase_offset,
                            descriptor.phase_enable)

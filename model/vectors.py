@@ -99,7 +99,8 @@ def mapper_descriptors(rng):
     def planned(size, blocks, allocations):
         descriptor = host.plan_symbol(size, blocks, allocations)
         grid_length = record_grid_length(descriptor)
-        symbols.append((descriptor, bytes(rng.integers(0, 256, grid_length, dtype=np.uint8).tolist())))
+        grid = bytes(rng.integers(0, 256, grid_length, dtype=np.uint8).tolist())
+        symbols.append((host.limit_peak(descriptor, grid), grid))
 
     # every modulation and size
     for size in SIZE_LIST:
@@ -192,7 +193,9 @@ def playout_symbols(pattern, rng):
         descriptor = host.plan_symbol(size, blocks, host.data(first, last, modulation), cp_type,
                                       window=window, phase_enable=bool(count % 5),
                                       phase_offset=int(rng.integers(0, 65536)))
-        mapped = map_symbol(descriptor, host.random_grid(descriptor, rng))
+        grid = host.random_grid(descriptor, rng)
+        descriptor = host.limit_peak(descriptor, grid)
+        mapped = map_symbol(descriptor, grid)
         body = ifft(*mapped.input_order(), size, descriptor.stage_scale)
         if count % 7 == 4:
             descriptor = descriptor.with_fields(output_gain=min(65535, descriptor.output_gain * 4))
@@ -238,9 +241,8 @@ class ContentMaker:
         self.rng = rng
 
     def symbol(self, size, cp_type, allocations, blocks):
-        descriptor = host.plan_symbol(size, blocks, allocations, cp_type,
-                                      phase_offset=int(self.rng.integers(0, 65536)))
-        return descriptor, host.random_grid(descriptor, self.rng)
+        return host.random_symbol(size, blocks, allocations, self.rng, cp_type,
+                                  phase_offset=int(self.rng.integers(0, 65536)))
 
     def half_subframe(self, numerology, allocation_for):
         """Slots of one half subframe (15,360 samples) of one numerology."""

@@ -42,3 +42,11 @@ def check_no_saturation(played_symbols, what):
             raise AssertionError(f"{what}: symbol {index} saturates "
                                  f"({played.rotated_saturations} rotated, "
                                  f"{played.window_saturations} in the window)")
+
+
+def check_no_clip(played_symbols, what):
+    for index, played in enumerate(played_symbols):
+        if played.clipped or played.window_saturations:
+            raise AssertionError(f"{what}: symbol {index} clips "
+                                 f"({played.rotated_saturations} rotated, "
+                                 f"{played.output_saturations} at the output)")

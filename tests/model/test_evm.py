@@ -2,7 +2,7 @@ import subprocess
 
 import pytest
 
-from checks import check_evm, check_no_saturation
+from checks import check_evm, check_no_clip, check_no_saturation
 from model import evm_report
 from model import playout as playout_module
 from model.cases import CaseResult, all_cases, run_case
@@ -47,6 +47,11 @@ def test_one_block_next_to_full_never_saturates(results):
     sizes = [len(s.mapped.point_re.nonzero()[0]) for s in result.symbols]
     assert 12 in sizes and 1272 in sizes
     check_no_saturation([s.played for s in result.symbols], "one-block-full")
+
+
+def test_partial_load_never_clips(results):
+    result = result_of(results, "partial-load").result
+    check_no_clip([s.played for s in result.symbols], "partial-load")
 
 
 def test_low_level_meets_interface_floor(results):

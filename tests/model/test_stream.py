@@ -8,8 +8,7 @@ from model.stream import run_device, run_stream
 
 def symbol(size, blocks, rng, cp_type=0, allocation=None, **options):
     allocation = allocation or host.data(0, blocks - 1, QAM16)
-    descriptor = host.plan_symbol(size, blocks, allocation, cp_type, **options)
-    return descriptor, host.random_grid(descriptor, rng)
+    return host.random_symbol(size, blocks, allocation, rng, cp_type, **options)
 
 
 def test_lengths_and_loop():

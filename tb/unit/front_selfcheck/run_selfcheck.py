@@ -67,15 +67,17 @@ def extra_symbols(rng):
     def add(descriptor):
         symbols.append((descriptor, random_grid(descriptor, rng)))
 
-    add(host.plan_symbol(2048, 100, host.dmrs_type1(0, 99, QAM256, comb=1)))
-    add(host.plan_symbol(1024, 60, host.dmrs_type2(2, 57, QAM16, 0x333)))
-    add(host.plan_symbol(512, 30, host.dmrs_type2(0, 29, QPSK, 0xCC0)))
-    add(host.plan_symbol(2048, 128, [host.Allocation(5, 61, QPSK, 0x080, 3),
-                                     host.Allocation(64, 127, QAM64)]))
-    add(host.plan_symbol(512, 32, host.with_ptrs(0, 31, PI2_BPSK, stride=2, subcarrier=11)))
-    add(host.plan_symbol(2048, 1, host.data(0, 0, QAM256)))
-    add(host.plan_symbol(512, 32, host.data(31, 31, BPSK), cp_type=CP_EXTENDED))
-    add(host.plan_symbol(1024, 64, host.data(0, 63, QAM64), cp_type=CP_LONG))
+    def planned(size, blocks, allocations, **options):
+        symbols.append(host.random_symbol(size, blocks, allocations, rng, **options))
+
+    planned(2048, 100, host.dmrs_type1(0, 99, QAM256, comb=1))
+    planned(1024, 60, host.dmrs_type2(2, 57, QAM16, 0x333))
+    planned(512, 30, host.dmrs_type2(0, 29, QPSK, 0xCC0))
+    planned(2048, 128, [host.Allocation(5, 61, QPSK, 0x080, 3), host.Allocation(64, 127, QAM64)])
+    planned(512, 32, host.with_ptrs(0, 31, PI2_BPSK, stride=2, subcarrier=11))
+    planned(2048, 1, host.data(0, 0, QAM256))
+    planned(512, 32, host.data(31, 31, BPSK), cp_type=CP_EXTENDED)
+    planned(1024, 64, host.data(0, 63, QAM64), cp_type=CP_LONG)
 
     # overlap of valid segments, with the lower one taking the shared bins
     first = Segment(3, 20, 0, QAM16, True, 0xFFF, 3000)
@@ -102,8 +104,8 @@ def extra_symbols(rng):
     pair(Segment(3, 30, 3, QPSK, True, 0x300, 4000), Segment(7, 10, 2, BPSK, True, 0x100, 5000))
 
     # window longer than the prefix, and an odd grid length
-    add(host.plan_symbol(512, 32, host.data(4, 9, QAM16), window=4))
-    add(host.plan_symbol(512, 32, [host.Allocation(2, 2, QPSK, 0x001)]))
+    planned(512, 32, host.data(4, 9, QAM16), window=4)
+    planned(512, 32, [host.Allocation(2, 2, QPSK, 0x001)])
     return symbols
 
 
@@ -125,8 +127,8 @@ def stream_plan(rng):
             size = sizes[(stream + round_index) % 3]
             blocks = {2048: 128, 1024: 64, 512: 32}[size]
             modulation = [QPSK, QAM16, QAM64, QAM256, PI2_BPSK, BPSK][(round_index + stream) % 6]
-            descriptor = host.plan_symbol(size, blocks, host.data(0, blocks - 1, modulation))
-            streams[stream].append((descriptor, random_grid(descriptor, rng)))
+            allocation = host.data(0, blocks - 1, modulation)
+            streams[stream].append(host.random_symbol(size, blocks, allocation, rng))
 
     order = []
     remaining = [len(symbols) for symbols in streams]
@@ -145,11 +147,10 @@ def stream_plan(rng):
     for _ in range(16):
         for stream in (1, 2):
             held[stream].add(len(streams[stream]))
-            descriptor = host.plan_symbol(512, 32, host.data(0, 31, QAM16))
-            streams[stream].append((descriptor, random_grid(descriptor, rng)))
+            streams[stream].append(host.random_symbol(512, 32, host.data(0, 31, QAM16), rng))
             for _ in range(3):
-                descriptor = host.plan_symbol(512, 32, host.data(0, int(rng.integers(0, 32)), QPSK))
-                streams[0].append((descriptor, random_grid(descriptor, rng)))
+                allocation = host.data(0, int(rng.integers(0, 32)), QPSK)
+                streams[0].append(host.random_symbol(512, 32, allocation, rng))
                 order.append(0)
                 gaps.append(0)
             order.append(stream)

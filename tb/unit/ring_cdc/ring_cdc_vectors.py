@@ -61,10 +61,9 @@ def random_symbol(rng, pool):
         cp_type = CP_EXTENDED
     else:
         cp_type = CP_LONG if rng.random() < 0.2 else CP_NORMAL
-    descriptor = host.plan_symbol(size, blocks, allocation(size, blocks, rng), cp_type,
-                                  phase_enable=bool(rng.integers(0, 2)),
-                                  phase_offset=int(rng.integers(0, 65536)))
-    return descriptor, host.random_grid(descriptor, rng)
+    return host.random_symbol(size, blocks, allocation(size, blocks, rng), rng, cp_type,
+                              phase_enable=bool(rng.integers(0, 2)),
+                              phase_offset=int(rng.integers(0, 65536)))
 
 
 def ring_words(grid):
