@@ -560,7 +560,7 @@ The nominal output is 361 LSB RMS per component, which puts the 12-bit
 clip level of 2,047 at 5.7 sigma. The host sets ``output_gain`` so that
 ``r`` has 11,552 RMS per component. EVM is judged per symbol on all its
 N + CP output samples, against a double-precision reference of the same
-signal scaled to the same nominal level.
+signal scaled with the symbol's own ``output_gain``.
 
 The level was first planned at 455 LSB RMS, a clip at 4.5 sigma, which
 gives about -60 dB averaged over many symbols. The requirement is judged
@@ -570,6 +570,34 @@ of 1,200 random full-load symbols, 11 missed -50 dB at 454 LSB and none at
 361 LSB, where the worst was -58 dB (``runs/model-evm.md``). We keep the
 external -50 dB requirement and lower the level. The quantization floor at
 361 LSB is 20 log10(0.289 / 361) = -61.9 dB.
+
+A partly loaded symbol is further from Gaussian, and now and then its peak
+passes the clip even at 361 LSB. The host therefore limits the peak of
+every symbol it scales. It has the grid when it uploads the symbol, so
+after setting the nominal ``output_gain`` it computes the body in double
+precision in output LSB, as the EVM reference does. That is the mapped
+points with their segment gains, the transform scaled by ``2^-h`` and the
+factor ``output_gain / 2^17``. When the largest body magnitude ``|x|`` is
+above the peak limit of 2,000 LSB, the host lowers ``output_gain`` to
+``floor(output_gain * 2,000 / |x|)``, and to no less than 1.
+
+The bound holds at every phase, because the rotation keeps ``|x|`` and
+neither component can exceed it. The prefix only repeats body samples. The
+window blend ``o = s + w (r - s)`` with ``w`` between 0 and 1 lies between
+``r`` and the saved suffix sample ``s``, which was scaled by its own
+symbol's gain under the same rule, or is zero after a start. So in double
+precision no output component of a host-scaled stream passes 2,000 LSB.
+That leaves 47 LSB below the 12-bit clip for the fixed-point error, and the
+rotation's ``sat17`` at 65,535 / 32 LSB is no tighter. For example, a
+2,048-point pi/2-BPSK symbol over 20 blocks reaches ``|x| = 2,241`` LSB at
+its nominal ``output_gain`` of 8,003, so the host sends it with 7,142
+(0.99 dB lower).
+
+In the survey of 200,000 random partly loaded symbols in the same record,
+the nominal ``output_gain`` alone clipped 3 symbols and the peak limit
+none. Under the limit the worst symbol was at -56.2 dB and the largest
+error at any sample was 2.2 LSB. The limit lowered 19 of the symbols, by
+at most 0.57 dB.
 
 A symbol sent 20 dB below nominal, as uplink power control can ask, has
 36.1 LSB RMS and meets a floor of 20 log10(0.289 / 36.1) = -41.9 dB. That

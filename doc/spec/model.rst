@@ -28,14 +28,15 @@ pytest. Run it from the repository root with ``PYTHONPATH`` set to the root.
    * - ``reference``
      - the double-precision reference and the EVM per symbol
    * - ``host``
-     - the reference host: segment gains, ``stage_scale`` and ``output_gain`` for an allocation
+     - the reference host: segment gains, ``stage_scale`` and ``output_gain`` for an allocation, and the peak limit on a symbol with its grid
    * - ``cases``, ``evm_report``
-     - the EVM cases and the run record ``runs/model-evm.md``
+     - the EVM cases, the random partly loaded symbols and the run record ``runs/model-evm.md``
    * - ``vectors``
      - test vectors for the RTL testbenches
 
 ``make model-test`` runs the tests in ``tests/model``, which take about
-half a minute. ``make model-evm`` rewrites the run record.
+a minute. ``make model-evm`` rewrites the run record, using 12 processes
+for about five minutes.
 
 Reference host scaling
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -69,7 +70,11 @@ would then need an ``output_gain`` above 65,535 to reach the nominal level.
 Finally the transform output has ``sigma = 2^-h sqrt(sum g^2 E / 2)`` RMS per
 component, summed over the occupied subcarriers with their own gain ``g``,
 and the host sets ``output_gain = round(11,552 * 4,096 / sigma)``, so that
-the rotated sample ``r`` has 11,552 RMS.
+the rotated sample ``r`` has 11,552 RMS. Last, ``host.limit_peak`` applies
+the peak limit of the output level section to the symbol with its grid.
+Every symbol that the cases and the test vectors plan from an allocation
+goes through it. The hot and raw symbols of the playout vectors and the
+hand-written descriptors of the mapper and front-end vectors do not.
 
 For example, one QPSK block on a 106-block carrier at 2,048 points has
 ``c(s) = 1`` up to stage 7 and then 2, 3, 6 and 12. The host takes a gain
@@ -124,47 +129,41 @@ over the same samples. Null symbols are not judged.
    * - Case
      - Symbols
      - Worst EVM (dB)
-     - Worst without clipping (dB)
    * - 512, 1,024 and 2,048 points, one block, QPSK to 256QAM
      - 36
-     - -59.5
-     - -59.5
+     - -58.5
    * - 512, 1,024 and 2,048 points, a quarter of the blocks
      - 36
-     - -59.8
-     - -59.8
+     - -58.9
    * - 512, 1,024 and 2,048 points, full load (32, 64 and 128 blocks)
      - 36
-     - -47.9
-     - -59.7
+     - -58.4
    * - every size and CP transition, full and mixed loads
      - 32
-     - -58.6
-     - -58.6
+     - -57.1
    * - DMRS type 1 and 2 and PTRS in one slot
      - 14
-     - -59.6
-     - -59.6
+     - -58.8
    * - single blocks at both edges of 106 blocks
      - 4
-     - -61.3
-     - -61.3
+     - -59.6
    * - one block next to 1,272 subcarriers, both orders
      - 9
-     - -59.2
-     - -59.2
+     - -58.6
+   * - random partly loaded symbols of every size and content
+     - 500
+     - -57.4
 
-The fixed-point arithmetic stays near -58.5 dB or better in every case.
-The one failure is a 2,048-point full-load 64QAM symbol whose peak reaches
-2,164 LSB (4.8 sigma) and is clipped at 2,047. The record's survey of
-1,200 random full-load symbols at the nominal level finds 12 at or above
--50 dB, all of them clipped, and the worst at -35.2 dB. The same survey
-2 dB below the nominal level (clip at 5.7 sigma) finds none, with the
-worst at -58.0 dB. So with the clip level at 4.5 sigma about one
-full-load symbol in a hundred misses the requirement, and only a lower
-nominal level in the specification removes that.
+No symbol of any case clips, and the fixed-point arithmetic stays at
+-57 dB or better. The partly loaded case draws 500 symbols as the record's
+survey does, with sizes, prefixes, windows, DMRS combs, PTRS, mixed
+segments, carrier widths and phases at random, and ``make model-test``
+checks that none of them clips. The same tests play a 2,048-point
+pi/2-BPSK symbol that clips once at its nominal ``output_gain``, kept in
+``tests/fixtures``, and require it to miss -50 dB without the peak limit
+and to pass with it.
 
-Full load sent 20 dB below the nominal level gives about -43.7 dB, which
+Full load sent 20 dB below the nominal level gives about -41.6 dB, which
 is the limit of the 12-bit interface that the specification records.
 
 Test vectors
