@@ -87,7 +87,7 @@ sdram-model-check: tb/models/sdram_model.sv $(MEMORY_MODEL_CHECK)
 
 # out-of-context timing ------------------------------------------------------
 
-# grade 7 since release 2.0, seed 1 is the committed seed
+# grade 7 since release 2.0, seed 1 unless told otherwise
 MEMORY_OOC_SPEED ?= 7
 MEMORY_OOC_SEED ?= 1
 MEMORY_OOC_RUN := $(MEMORY_BUILD)/ooc/g$(MEMORY_OOC_SPEED)-s$(MEMORY_OOC_SEED)
