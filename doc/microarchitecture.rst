@@ -321,7 +321,7 @@ decision or the decision stalls a cycle. The cases below name which.
      - pipelined, and a frame's sequence number is compared with the committed value after the bypass of a commit in the same cycle
    * - Factor increment
      - the stream's increment taken with the stream pick
-     - the increment in force and the committed one are both taken with the stream pick, and the choice between them by ``increment_switch`` and the symbol's stamp is registered with them and applied in the next cycle, before the first phase step
+     - the increment in force and the committed one are both taken with the stream pick, and the choice between them by ``increment_switch`` and the symbol's stamp is registered with them and applied in the next cycle, before the first phase step. A disabled phase clears the sample count instead of the increment, so the steps add nothing
    * - Walk take
      - ``walk_waiting`` and ``entry_valid`` compared from the write, walk and read pointers
      - both are registers set and cleared with the pointers, so the walker's take, also through the playout's ``start_held`` and ``entry_pop``, starts from registers. The walk pointer has no wrap bit, since neither distance can reach 17, and a simulation check compares both flags with counts of their own in every cycle
@@ -329,8 +329,8 @@ decision or the decision stalls a cycle. The cases below name which.
      - the drain's next word, ``(drain_half + 1) / 2``, summed in the compare with the words arrived
      - the next word kept in a register beside ``drain_half``, with a simulation check
    * - Rotation products
-     - one operand register feeding two multipliers
-     - each of the four multipliers has its own copy of both operands, so every copy can be placed beside its multiplier
+     - one buffer word register feeding two multipliers
+     - each of the four multipliers has its own copy of its buffer word, so every copy can be placed beside its multiplier
    * - Swap frame
      - the walk's frame compared with the swap frame in the cycle of the phase decision
      - the compare, with the end-of-frame slot term, registered a step earlier from the same context registers

@@ -485,19 +485,16 @@ module playout
   logic [1:0]         s1_lane;
   logic [7:0]         s1_window;
   logic [6:0]         s1_index;
+  logic signed [16:0] s1_cos;
+  logic signed [16:0] s1_sin;
 
-
-  // Every product has its own copy of both operands, so that each register
+  // Every product has its own copy of its buffer word, so that each register
   // can be placed beside its own multiplier. The keep stops Yosys from
   // merging the copies again.
   (* keep *) logic signed [17:0] s1_x_cos_word;
-  (* keep *) logic signed [16:0] s1_x_cos_factor;
   (* keep *) logic signed [17:0] s1_y_sin_word;
-  (* keep *) logic signed [16:0] s1_y_sin_factor;
   (* keep *) logic signed [17:0] s1_y_cos_word;
-  (* keep *) logic signed [16:0] s1_y_cos_factor;
   (* keep *) logic signed [17:0] s1_x_sin_word;
-  (* keep *) logic signed [16:0] s1_x_sin_factor;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -524,6 +521,7 @@ module playout
   always_ff @(posedge clk) begin
     s1_window <= serve_window[lane];
     s1_index <= serve_index[lane];
+    {s1_cos, s1_sin} <= factor_memory[{lane, serve_slot[lane]}];
   end
 
   (* keep *) always_ff @(posedge clk) begin
@@ -531,8 +529,6 @@ module playout
     s1_x_sin_word <= lane_word[35:18];
     s1_y_sin_word <= lane_word[17:0];
     s1_y_cos_word <= lane_word[17:0];
-    {s1_x_cos_factor, s1_y_sin_factor} <= factor_memory[{lane, serve_slot[lane]}];
-    {s1_y_cos_factor, s1_x_sin_factor} <= factor_memory[{lane, serve_slot[lane]}];
   end
 
   // stage 2, rotation products
@@ -566,10 +562,10 @@ module playout
   always_ff @(posedge clk) begin
     s2_window <= s1_window;
     s2_index <= s1_index;
-    s2_x_cos <= s1_x_cos_word * s1_x_cos_factor;
-    s2_y_sin <= s1_y_sin_word * s1_y_sin_factor;
-    s2_y_cos <= s1_y_cos_word * s1_y_cos_factor;
-    s2_x_sin <= s1_x_sin_word * s1_x_sin_factor;
+    s2_x_cos <= s1_x_cos_word * s1_cos;
+    s2_y_sin <= s1_y_sin_word * s1_sin;
+    s2_y_cos <= s1_y_cos_word * s1_cos;
+    s2_x_sin <= s1_x_sin_word * s1_sin;
   end
 
   // stage 3, rotation sums

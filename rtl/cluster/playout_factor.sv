@@ -301,18 +301,18 @@ module playout_factor
         low <= {3'd0, phase_offset[pick], 1'b0};
       end
       PREPARE: begin
-        multiplier_n <= body_sum >= 16'(SUBFRAME_SAMPLES) ? 15'(body_sum - 16'(SUBFRAME_SAMPLES))
-                                                          : body_sum[14:0];
         // Half a table step, 2^19 after the 15 doublings, rounds the phase
-        // index. A disabled phase runs the steps on zero.
+        // index. A disabled phase runs the steps with no product bits.
         if (enable) begin
+          multiplier_n <= body_sum >= 16'(SUBFRAME_SAMPLES) ? 15'(body_sum - 16'(SUBFRAME_SAMPLES))
+                                                            : body_sum[14:0];
           low <= low + 20'd16;
-          if (take_next)
-            step_increment <= increment_after;
         end else begin
+          multiplier_n <= '0;
           low <= '0;
-          step_increment <= '0;
         end
+        if (take_next)
+          step_increment <= increment_after;
       end
       THETA: begin
         low <= low_sum[19:0];
