@@ -491,7 +491,8 @@ same starts and sample periods (``runs/netlist-smoke.md``).
 Checks added for grade 7
 ------------------------
 
-These checks came with the move to speed grade 7 and run in CI.
+These checks came with the move to speed grade 7. All but ``retime-check``
+run in CI.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +514,8 @@ These checks came with the move to speed grade 7 and run in CI.
      - the frame-sync capture window from routed delays at both grades in a harness, and five bad inputs refused
    * - ``tb-top-host-duplicates``
      - back-to-back duplicates of every command kind through the RGMII pins, across the wrap of the numbering and behind a full window
+   * - ``retime-check``
+     - outside CI. ``playout_factor``, ``symbol_scheduler``, ``playout`` and ``grid_fetch`` as of commit ``ec904e0`` (taken with ``git show`` and renamed) and as in the tree, side by side in Verilator on the same random inputs with resets at random points. Every output is compared in every cycle, and the first difference stops the seed with the output, the cycle and the seed. Every register starts at zero in both copies, so registers without a reset start alike. A missing git or commit, a shared file changed since that commit, a failed build, a crash or a time-out fails the check (runs/retime-check.md).
 
 Running them
 ------------
