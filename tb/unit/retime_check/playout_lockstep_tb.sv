@@ -164,7 +164,7 @@ module playout_lockstep_tb;
         counts[5] += longint'(sample_ce && retimed_sample_i[t] != '0);
         counts[6] += longint'(retimed_underrun[t]);
       end
-      counts[4] += longint'(!retimed.s1_zero && retimed.s1_x_cos_factor != '0 && retimed.s1_x_sin_factor != '0);
+      counts[4] += longint'(!retimed.s1_zero && retimed.s1_cos != '0 && retimed.s1_sin != '0);
       counts[7] += longint'(launch);
     end
     finish_cycle();
