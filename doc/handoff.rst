@@ -12,8 +12,8 @@ PLL settings and registers are defined in ``doc/interface.rst`` and the
 formats and rules in ``doc/specification.rst``. Where the two say more, we
 point to them rather than repeat them.
 
-The figures below come from run 16 (``make full`` on a clean clone of
-commit ``10701d7``, ``runs/pnr-16-grade7.md``), which closes the final RTL
+The figures below come from run 17 (``make full`` on a clean clone of
+commit ``6d3050b``, ``runs/pnr-17-grade7.md``), which closes the final RTL
 at grade 7 on the committed seed.
 
 
@@ -494,13 +494,13 @@ logic is placed freely.
    * - LVDS sides
      - each edge-clock ``STOP`` register within 3 tiles of its ``ECLKSYNCB`` (``rtl/output/flow/place_release.py``), X0/Y47 for the left side and X0/Y46 for the right side, whose edge clock comes through the bridge on the left edge
 
-The cell counts are those of ``make synth`` at commit ``10701d7``, and the
+The cell counts are those of ``make synth`` at commit ``6d3050b``, and the
 SDRAM phy and ``STOP`` coordinates are what ``make pnr`` prints on that
 netlist. The coordinates depend only on the pins and the device.
 
-.. figure:: ../runs/img/pnr-16-grade7.png
+.. figure:: ../runs/img/pnr-17-grade7.png
 
-   Placement of run 16, seed 1. Clusters 0 to 3 are red, green, blue and
+   Placement of run 17, seed 2. Clusters 0 to 3 are red, green, blue and
    orange, the memory side purple, the host port yellow-green, the LVDS
    sides cyan and magenta, and top-level logic grey. Black rows are the
    block RAM and multiplier rows.
@@ -898,19 +898,20 @@ crossings, the SDRAM phy, the RGMII and DAC budgets and hold, packs with
 a bitstream when a clock or a check fails, and ``ALLOW_FAIL`` must never be
 set for a release. The release bitstream is that of the committed seed in
 ``flow/seed.txt`` from a passing ``make full``. Each nextpnr process uses
-one core and about 2.2 GB. Placement takes about 18 minutes, and router1
-took 65 and 114 minutes on seeds 1 and 3 of run 16 with eight seeds side by
-side, so ``make full`` takes about two and a half hours. The static
-placer's strict legalisation can stall on a seed (four of eleven in run
-16). There the other seeds left that step within five minutes, and the
-four stalled ones were stopped by hand after 17 minutes, after which
-``make full`` counts them as failed.
+one core and about 2.2 GB. Placement takes about 17 minutes, and router1
+took 53 and 80 minutes on seeds 2 and 5 of run 17 with up to eight seeds
+side by side, so ``make full`` takes about two hours. The static placer's
+strict legalisation can stall on a seed (one of eight in run 17, four of
+eleven in run 16). There the other seeds left that step within five
+minutes, and the stalled ones were stopped by hand after 15 to 17
+minutes, after which ``make full`` counts them as failed.
 ``make ci``, the test gate, is timed in the README.
 
 The synthesis time is that of run 16's ``make synth`` on a clean clone of
-``10701d7``, with other jobs running. Run 16 built the bitstream from that
-clone with ``make full``, and the committed seed and seed 3 met every clock
-and check.
+``10701d7``, with other jobs running (run 17's took 10 min 58 s on a more
+heavily loaded machine). Run 17 built the bitstream from a clean clone of
+``6d3050b`` with ``make full``, and the committed seed 2 and seed 5 met
+every clock and check.
 Loading
 the bitstream into the configuration flash is done with the board team's
 own programmer and is not part of the project.

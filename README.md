@@ -31,7 +31,8 @@ soon as the checks it depends on have ended, and compares the failures with
 `tests/known_misses.txt`. A listed miss
 that starts passing fails the run until it is removed from the list. The
 last line reads `checks: N passed, M failed`. On this machine a clean
-checkout took 1,769 s with nothing else running (commit `1e8425b`).
+checkout of commit `6d3050b` passed 52 checks of 52 in 2,261 s with
+seven nextpnr processes running beside it.
 
 | Target | What it does |
 |---|---|
@@ -51,6 +52,7 @@ checkout took 1,769 s with nothing else running (commit `1e8425b`).
 | `make tb-cluster-bound` | a cluster with every grid at the memory side's wait bound, and past its tolerance |
 | `make coverage`, `make netlist-smoke`, `make netlist-host` | line coverage of the RTL with the host port driven through its pins, and `tb-top-mix` and `tb-top-host` on the synthesized netlist (outside CI) |
 | `make top-case-plants` | planted RTL faults that `tb-top-dac-unlock` and `tb-top-host-preamble` must each fail on with their own check's message (outside CI) |
+| `make retime-check` | the retimed factor engine, scheduler, playout stage and grid fetch in lockstep with their versions at commit `ec904e0` on random inputs, every output compared in every cycle (outside CI) |
 
 The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator,
 Icarus Verilog and Python 3 with NumPy and pytest. `.ci/run` installs NumPy
@@ -64,43 +66,55 @@ commit `9a77276`) closed at speed grade 8. The grade-7 design is complete
 and carries the mends of the stream enables, the rotation factor at a
 settings change, short frames, the memory reset after acknowledged
 writes, frames that start on the SFD, the DAC unlock decision and the
-datapath events kept over a restart. Run 16 laid out the final RTL from a
-clean clone of commit `10701d7` and closes it at grade 7: the committed
-seed 1 and seed 3 met every clock, hold and every post-route check, and
-seed 11 did too (runs/pnr-16-grade7.md). Every commit after `10701d7`
-changes comments, tests or documents only. The `clk_dp` margin is small
-(92.69 MHz against 92.17 on the committed seed), and two units miss their
-out-of-context target on one of two seeds (known issues), so release 2.0
-has not been tagged. The test figures come from `.ci/run` on a clean clone
-of commit `1e8425b` with an empty `HOME`: 52 checks passed, none failed,
-in 1,769 s. The cases of the
-mends are `tb-top-enable-play`, `tb-top-enable-start`,
+datapath events kept over a restart. The decisions those mends added to
+the factor engine, the scheduler's walker and the grid fetch are now
+registers a cycle ahead with the same value in every cycle, which `make
+retime-check` compares with the earlier RTL (runs/retime-check.md), and
+the reference host limits each symbol's peak so that none clips at the
+12-bit output. Run 17 laid out the final RTL from a clean clone of commit
+`6d3050b` and closes it at grade 7: the committed seed 2 and seed 5 met
+every clock and every post-route check, and seeds 1 and 8 did too, with
+`clk_dp` at 101.81 MHz against 92.17 on the committed seed
+(runs/pnr-17-grade7.md). Every commit after `6d3050b` changes tests, run
+records or documents only. The committed seed moved from 1 to 2 in this
+run, before any seed had routed, because seed 1 of the run's first
+netlist stalled in the placer. Release 2.0 has not been tagged, because
+the whole cluster and the memory side each still miss their
+out-of-context target on some seeds (known issues). The test figures come
+from `.ci/run` on a clean clone with an empty `HOME` (see Build and test).
+The cases of the mends are `tb-top-enable-play`, `tb-top-enable-start`,
 `tb-top-short-frames`, `tb-top-dac-unlock`, `tb-top-late-pulse`,
 `tb-top-host-preamble` and `tb-top-host-memory-reset`
 (doc/verification-top.rst). The release checks outside CI ran again on
-the mended design (runs/release-checks.md). The grade-8 figures of
-release 1.0 are in runs/pnr-10-grade8.md.
+the final RTL (runs/release-checks.md). The grade-8 figures of release
+1.0 are in runs/pnr-10-grade8.md.
 
 ### Met
 
 - **The loops of the grade-7 plan**, each timed alone at grade 7 against a
-  clock a third above its own. On the mended design, on seeds 1 and 2
-  (runs/unit-ooc-mended.md), the scheduler reaches 163.9 and 157.3 MHz, the
-  playout stage 136.5 and 134.2 and the control units 159.6 and 158.0
-  against 123 MHz on `clk_dp`; the host port 172.8 and 179.1 MHz on
-  `clk_sys` and 187.4 and 184.6 on `clk_eth_rx`, the SDRAM controller with
-  host access 171.4 and 177.9 and the grid fetch 170.3 and 173.0 against
-  166 MHz. The whole cluster and the memory side meet on one seed of two
-  (known issues). The units that the mends did not touch keep their earlier
-  figures (runs/\*-ooc.md): the IFFT engine 144.0 to 147.6 MHz on four
-  seeds, the cluster front 144.4 to 149.2 and the LVDS sides 168.0 and
-  172.9 on `clk_dp` and 237.9 to 255.0 on `clk_out`. Each
-  retimed decision that reads state it also writes takes the in-flight
-  update through a bypass or stalls (doc/microarchitecture.rst, Grade 7).
+  clock a third above its own, on seeds 1 and 2. With the mends' decisions
+  registered (runs/unit-ooc-retimed.md) the whole cluster reaches 127.16 and
+  131.73 MHz against 123 MHz on `clk_dp`, the scheduler 167.17 and 160.03,
+  the playout stage 140.37 and 133.49, and the grid fetch 174.37 and 174.61
+  MHz against 166 MHz on `clk_sys`. On the mended design
+  (runs/unit-ooc-mended.md) the control units reach 159.6 and 158.0 MHz on
+  `clk_dp`, the host port 172.8 and 179.1 MHz on `clk_sys` and 187.4 and
+  184.6 on `clk_eth_rx`, and the SDRAM controller with host access 171.4
+  and 177.9. The memory side meets on seed 1 only (known issues). The
+  units that neither changed keep their earlier figures (runs/\*-ooc.md):
+  the IFFT engine 144.0 to 147.6 MHz on four seeds, the cluster front 144.4
+  to 149.2 and the LVDS sides 168.0 and 172.9 on `clk_dp` and 237.9 to
+  255.0 on `clk_out`. Each retimed decision that reads state it also
+  writes takes the in-flight update through a bypass or stalls, and each
+  decision that the mends had added is now a register with the same value
+  in every cycle (doc/microarchitecture.rst, Grade 7), which `make
+  retime-check` compares with the earlier RTL over 20 million cycles
+  (runs/retime-check.md).
 - **One-tenth limit.** Every unit of the plan's resource table is within a
   tenth of its release-1.0 figure in LUT4, flip-flops, EBR and multipliers
-  (`unit-growth-check` in CI, runs/unit-baseline.md). The largest growth is
-  the IFFT engine's flip-flops, +9.6%.
+  (`unit-growth-check` in CI, runs/unit-baseline.md). The closest are the
+  scheduler's 299 flip-flops, its limit, the playout stage's 2,128 LUT4
+  against 2,140 and the IFFT engine's flip-flops, +9.6%.
 - **Pins and rates unchanged.** Every port keeps its release-1.0 site and
   I/O standard, which the constraints check compares with the frozen pin
   table, and every rate and clock frequency is that of release 1.0. The
@@ -114,7 +128,15 @@ release 1.0 are in runs/pnr-10-grade8.md.
   top level through its RGMII pins in `tb-top-host`, `-refloss`, `-overflow`,
   `-protocol` and `-duplicates` (CI) and `-upload` (outside CI). The model's
   EVM stays below -50 dB at every size, load and numerology change, worst
-  -57.1 dB (runs/model-evm.md).
+  -57.1 dB (runs/model-evm.md). The reference host lowers the output gain
+  of a symbol whose body would pass 2,000 LSB, so no symbol that it scales
+  clips at the 12-bit output (doc/specification.rst, Output level). In the
+  record's survey of 200,000 random partly loaded symbols none clipped
+  under that rule, the worst was at -56.2 dB and 19 were lowered, by at
+  most 0.57 dB. The nominal gain alone had clipped 3 of them. A 2,048-point
+  pi/2-BPSK symbol that clips once at its nominal gain is kept as a test
+  case that misses -50 dB without the limit and passes with it
+  (`model-test` in CI).
 - **Rates.** Outside CI the full-load cases play a whole frame of each mix
   with refresh and 1 Gb/s of uploads with no underrun and no mismatch, the
   SDRAM busy 43.2% to 48.4% of the time against 70%, and the worst grid
@@ -124,7 +146,7 @@ release 1.0 are in runs/pnr-10-grade8.md.
   the bound without an underrun. A record that crosses an SDRAM row is
   counted in the new `ROW_CROSSINGS` register (`fetch-rows` in CI).
 - **Board constraints.** Six streams leave each side at 2.5 V. The symbol
-  boundaries of the two connectors are at most 3.2 ns apart on run 16's
+  boundaries of the two connectors are at most 3.2 ns apart on run 17's
   committed seed, against one sample (32.6 ns).
   The frame marker sits 1,742 bits after the launching reference edge on both sides after every start, with pulses at both ends
   of the frame-sync window that `doc/interface.rst` now fixes for the tester
@@ -132,29 +154,30 @@ release 1.0 are in runs/pnr-10-grade8.md.
   delays with both `CLKDIVF` parities forced. A reference loss mutes the
   outputs, and playout relocks and realigns at the next frame sync with no
   host action (`tb-top-resets`, `tb-top-refloss`, `tb-top-host-refloss`).
-- **Closure at grade 7.** Run 16 (runs/pnr-16-grade7.md) met every clock
-  on the committed seed 1: `clk_dp` 92.69 MHz against 92.17, `clk_sys`
-  140.55 and `clk_eth_rx` 129.32 against 125, `clk_ctl` 121.54 against
-  62.5 and `clk_out` 204.92 and 193.87 against 138.27. Seeds 3 and 11 met
+- **Closure at grade 7.** Run 17 (runs/pnr-17-grade7.md) met every clock
+  on the committed seed 2: `clk_dp` 101.81 MHz against 92.17, `clk_sys`
+  129.07 and `clk_eth_rx` 130.62 against 125, `clk_ctl` 132.57 against
+  62.5 and `clk_out` 215.98 and 229.94 against 138.27. Seeds 5, 1 and 8 met
   every clock as well. Every clock-domain pair is inside its bound on the
-  routed delays (22 pairs) and the bitstream packs.
+  routed delays (22 pairs) and the bitstream packs. The worst `clk_dp` path
+  of the committed seed runs from the left side's frame-sync event into
+  its start-up logic, and no finished seed's worst `clk_dp` path passes
+  through the factor engine's increment choice, where run 16's did.
 - **Interface budgets at both grades.** SDRAM phy, RGMII, DAC connectors and
   the frame-sync capture, each in a harness at both grades in CI and after
-  every whole-design run. On run 16's committed seed every post-route check
+  every whole-design run. On run 17's committed seed every post-route check
   passed: the SDRAM read capture at 0.75 ns leaves 0.142 ns of setup and
   0.223 ns of hold, RGMII 0.464 and 0.202 ns receive and 0.123 ns transmit,
   DAC pairs 0.238 and 0.146 ns, the frame-sync capture 0.908 ns of setup
-  and 0.579 ns of hold, and hold 0.130 ns after 0.2 ns of assumed tree
-  skew (0.002 ns on seeds 3 and 11). Assumed figures are marked in
+  and 0.579 ns of hold, and hold 0.002 ns after 0.2 ns of assumed tree
+  skew (`clk_sys`, a grid fetch flip-flop into a staging block RAM). Assumed figures are marked in
   doc/spec/host-port.rst, doc/spec/output.rst, doc/spec/memory.rst and
   doc/spec/clocking.rst.
-- **Verification outside CI.** On the mended design the benches cover
+- **Verification outside CI.** On the final RTL the benches cover
   97.54% of the RTL's lines, the host port counted from the cases that
-  drive its pins, and `make netlist-smoke` passes `tb-top-mix` and `make
-  netlist-host` passes `tb-top-host` on the netlist of `make synth`
-  (runs/release-checks.md). The smoke test needed the bench mend of
-  `bde7846`, because the DAC unlock case named the PLL instance as in the
-  RTL.
+  drive its pins, `make netlist-smoke` passes `tb-top-mix` on the netlist
+  of `make synth`, and the four full-load mixes and the reference losses
+  pass with the same grid waits as before (runs/release-checks.md).
   `make top-case-plants` shows the two checks of the new cases that pass on
   the unmended design failing on a planted fault (runs/top-case-plants.md). `tb-top-xcheck` shows no unknown control output
   after reset in a four-state Icarus run. Both Murphi models of the host
@@ -164,36 +187,38 @@ release 1.0 are in runs/pnr-10-grade8.md.
 - **Hand-off.** `doc/handoff.rst` gives the speed grade, the pin and bank
   plan, the clock and reset plan with the PLL settings and phases, the
   floorplan, and the start-up register sequence, with the routed figures
-  of run 16 at grade 7.
+  of run 17 at grade 7.
 
 ### Open
 
-- Release 2.0 is not tagged: the `clk_dp` margin is 0.6% on the committed
-  seed, and the whole cluster and the memory side each miss their
-  out-of-context target on one seed (known issues).
+- Release 2.0 is not tagged: the whole cluster misses its out-of-context
+  target on seeds 3 and 4 and the memory side on seed 2 (known issues).
 - The per-stream Doppler offset is not started.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| `clk_dp` margin at grade 7 | run 16's committed seed meets `clk_dp` by 0.6% (92.69 MHz against 92.17), seed 3 by 1.0%, seed 4 by 7.2% and seed 11 by 11.8%, and seed 9 misses at 88.27 MHz. On every finished seed the worst `clk_dp` path runs through the factor engine's stream pick and the `increment_switch` test into `step_increment`, most often from the scheduler's walk pointer, the path that the rotation-factor mend added. Registering that decision a cycle ahead is the next step (runs/pnr-16-grade7.md). `clk_eth_rx` met on four of the five finished seeds (125.64 to 134.84 MHz, 117.51 on seed 9), and seed 4 missed `clk_sys` at 121.43 MHz on a grid fetch path through the enable mend's `frame_ahead` test, on the receive path of runs 14 and 15, for which the receive FIFO beside the RGMII pins and a register stage towards `clk_sys` remain the known remedy (runs/pnr-14-grade7.md) |
-| Placer stalls | the static placer's strict legalisation stalled on seeds 2, 6, 7 and 8 of run 16, as on one seed each of runs 13 and 15, and those seeds were stopped after 17 minutes in it. `make full` waits for every seed, so a stalled seed has to be stopped by hand, and it then counts as failed |
-| Whole cluster out of context | after the mends the cluster reaches 119.55 MHz on seed 1 at grade 7 against 123 MHz and 123.67 MHz on seed 2 (125.1 and 132.3 before). Seed 1's worst path is a playout multiplier placed 3.35 ns of routing from its input register; seed 2's runs through the enable mend's `stream_parked` test (runs/unit-ooc-mended.md) |
+| Seeds of run 17 that missed | seed 7 missed `clk_sys` at 124.07 MHz on a path from the host port's write address into host access's `fill_slot` and the controller's `host_write_done`, 8.06 ns with 5.94 ns of routing. Seed 4 stalled in placement (next row). Seeds 3 and 6 were still in router1 when the record was written, with over 2,500 arcs overused after 80 minutes (runs/pnr-17-grade7.md). `clk_eth_rx` met on every finished seed of run 17 (127.71 to 135.78 MHz), though it missed on seed 9 of run 16 on the receive path of runs 14 and 15, for which the receive FIFO beside the RGMII pins and a register stage towards `clk_sys` remain the known remedy (runs/pnr-14-grade7.md) |
+| Placer stalls | the static placer's strict legalisation stalled on seed 4 of run 17, on seeds 1 and 3 of the netlist that run 17 first placed and on seeds 2, 6, 7 and 8 of run 16, as on one seed each of runs 13 and 15. Those seeds were stopped after 15 to 17 minutes in it, while the others left it within five. Seed 1, the committed seed until then, was one of them, so the committed seed is now 2. `make full` waits for every seed, so a stalled seed has to be stopped by hand, and it then counts as failed. Region constraints are a likely cause, since the ring-port and copy cells are confined to their quadrants and the SDRAM phy registers stalled the legaliser in the same way before they got fixed sites (`flow/place_sdram_phy.py`), but this was not shown |
+| Whole cluster out of context, seeds 3 and 4 | on the final RTL the cluster meets 123 MHz on seeds 1 and 2 (127.16 and 131.73 MHz) but reaches 121.37 MHz on seed 3 and 110.99 MHz on seed 4, on paths that the retiming does not touch: the front's ring loader from the overlap check's load into `pass_entry`, and the stream buffers' write side from `in_stream` into `write_last`, each with 6.5 to 6.7 ns of routing (runs/unit-ooc-retimed.md). Before the retiming seeds 3 and 4 reached 125.08 and 131.18 MHz |
 | Two playlist bases before a swap | `swap_pending` drops for one `clk_sys` cycle between the two swaps, so a status snapshot can show it clear for about 0.1 us while the later base still waits (doc/interface.rst). No test writes two bases before the first swap |
 | Settings take point | a set that reaches the datapath in the last 1,024 samples of a frame is taken a frame later, and a take while stopped within 2.77 us of the start moves the start to the next pulse, because the rotation factors of the primed symbols are worked out again (doc/interface.rst). The bound of 701 samples between a factor job and its symbol is asserted in `tb-cluster` only, and no case commits within 33 us of a boundary |
 | Memory reset | the reset waits for the host write buffer to drain and has no time-out, so a hung SDRAM controller would hold the reset and the datapath restart. A system PLL loss of lock resets at once and can lose up to 512 acknowledged bytes, with a new host session |
 | DAC unlock | a lock loss is recorded 0.8 us late, after the reference has been seen good for 48 `clk_ctl` cycles. A reference that leaves its band and makes the PLL lose lock before the 1 ms measurement ends is recorded as `dac_unlock` as well as `reference_out_of_band` |
-| CI time | the last `.ci/run` took 1,769 s (29 minutes) on an otherwise idle machine, against the twenty minutes that CI aims at. The longest checks are `tb-top-latency` (946 s) and `tb-top-late-pulse` (969 s), which waits a whole frame for each of its three late pulses |
+| CI time | the last `.ci/run` took 2,261 s (38 minutes) on a clean clone of `6d3050b` with seven nextpnr processes beside it, and 1,769 s (29 minutes) on `1e8425b` on an otherwise idle machine, against the twenty minutes that CI aims at. The longest checks are `tb-top-late-pulse` and `tb-top-latency`, about 20 minutes each on the loaded machine, which wait a whole frame for each late pulse and each start |
 | New top-level cases | `tb-top-late-pulse` tries pulses one, two and three periods late, but on the unmended design only the two-period trial loses the missing pulse with seed 1, because the loss depends on where the status handshake is when the slip restarts the datapath (runs/top-case-plants.md). `tb-top-host-memory-reset` loses writes on the unmended design only in the rounds with the reset queued behind the last write |
 | Parked streams | a park reaches the clusters 2 to 4 us after the table read, a settle time estimated from the ring loader's head pass and not measured. A stream listed again during priming, a retire followed by a rejoin at the next swap, and a late join are not tested |
 | Short frames | a stream with short frames takes a new playlist up to two frames before the others, at a slot that may be inside its frame. Its `GRID_WAIT_WORST` can read high, because its ring never fills |
 | Doppler offset | not started; it follows release 2.0 |
-| Memory side out of context | `memory_core` reaches 163.3 and 166.2 MHz on seeds 1 and 2 at grade 7 on the mended design (162.2 and 156.6 before), against the 166 MHz that leaves a unit a third above `clk_sys`. Seed 1's worst path runs from host access's `word_next` into a `host_rd_valid` enable, 4.62 ns of its 6.12 ns in routing (runs/unit-ooc-mended.md). The controller with host access alone reaches 171.4 and 177.9 MHz and the fetch alone 170.3 and 173.0. Three earlier attempts are in runs/memory-ooc.md: the SDRAM command decided a cycle ahead, the block RAM reads taken from the DP16KD output register, and the fetch's selects registered ahead |
-| Congestion in the middle of the die | router2's heat map of the grade-7 design puts the worst 8 by 8 blocks in the middle, at x 64 to 79, y 40 to 55, over the grid rings of clusters 2 and 3 and the memory side's outputs (runs/pnr-13-grade7.md). router1 took 3,457 to 9,792 s on the seeds of run 16 that finished |
-| Hold | `flow/hold_report.py` checks hold after routing because nextpnr-ecp5 does not. Pips without a timing figure count as zero delay, the global tree skew is an assumed 0.2 ns, and the least slack of run 16 is 0.130 ns on the committed seed and 0.002 ns on seeds 3 and 11 after that allowance (on seed 3 a grid fetch flip-flop into a DP16KD data input) |
+| Memory side out of context | `memory_core` reaches 169.5 and 157.2 MHz on seeds 1 and 2 at grade 7 with the retimed grid fetch (163.3 and 166.2 before), against the 166 MHz that leaves a unit a third above `clk_sys`. Seed 2's worst path runs from the fetch's `q_record_start` into the row-crossing sum `row_cross`, 4.28 ns of its 6.36 ns in routing (runs/unit-ooc-retimed.md). The controller with host access alone reaches 171.4 and 177.9 MHz and the fetch alone 174.4 and 174.6. Three earlier attempts are in runs/memory-ooc.md: the SDRAM command decided a cycle ahead, the block RAM reads taken from the DP16KD output register, and the fetch's selects registered ahead |
+| Congestion in the middle of the die | router2's heat map of the grade-7 design puts the worst 8 by 8 blocks in the middle, at x 64 to 79, y 40 to 55, over the grid rings of clusters 2 and 3 and the memory side's outputs (runs/pnr-13-grade7.md). router1 took 2,284 to 4,820 s on the seeds of run 17 that finished |
+| Hold | `flow/hold_report.py` checks hold after routing because nextpnr-ecp5 does not. Pips without a timing figure count as zero delay, the global tree skew is an assumed 0.2 ns, and the least slack of run 17 is 0.002 ns on `clk_sys` on seeds 1, 2, 5 and 8 after that allowance (on the committed seed a grid fetch flip-flop into a staging DP16KD data input) and 0.130 ns on `clk_dp` |
 | Assumed interface figures | PLL phase error (including the DAC PLL's input-to-output phase with internal feedback at the frame-sync capture, 0.5 ns either way), clock-tree skew, DELAYG tap spread (RGMII), the ODDRX2F skew at grade 7, package and board skews (DAC, frame sync), the ECLKSYNCB, CLKDIVF, bridge, DCCA and STOP figures of the edge-clock crossings, and the edge clock's own grade-7 limit (the gearing cell's pulse width is applied to the whole path) are assumed, each with the margin that covers it in its document. The 40/60 split of an odd PLL divider is the bench model's, not a device figure, and no output uses an odd divider since release 2.0 |
-| Unit sizes against the customer's estimates | IFFT engine 6,671 LUT4 against 6,500, cluster front 1,196 against 1,000, scheduler 1,182 against 600, playout stage 2,076 against 1,800, memory side 6,321 against 3,500, host port 3,771 against 3,000 (`unit-growth-check` on `bde7846`), and 3 EBRs more per cluster than planned (window table, suffix store, descriptor store). Every unit is within a tenth of release 1.0, the IFFT engine's flip-flops only 26 cells under that limit |
+| Unit sizes against the customer's estimates | IFFT engine 6,671 LUT4 against 6,500, cluster front 1,196 against 1,000, scheduler 1,177 against 600, playout stage 2,128 against 1,800, memory side 6,343 against 3,500, host port 3,771 against 3,000 (`unit-growth-check` on `6d3050b`), and 3 EBRs more per cluster than planned (window table, suffix store, descriptor store). Every unit is within a tenth of release 1.0, but the scheduler's flip-flops sit at that limit, the playout stage's LUT4 12 cells under it and the IFFT engine's flip-flops 26 under it |
 | Bench limits | in `tb-top-resets` bits in the period cut short by a clock stop are not compared, and the ready check knows only the two initialization waits (doc/verification-top.rst). The bench's system PLL model can cut a clock period short when it locks; the SDRAM model judges the clock only while CKE is high. The two-clock block RAM's behavioural model cannot flag a read that meets a write across the two clocks. The grid wait carried from one grid to the next is exercised only during priming, before the statistics are cleared, and no committed check covers it. No top-level case reads `ROW_CROSSINGS`; `fetch-rows` covers it at the memory side |
 | Netlist and coverage limits | `netlist-host` runs `tb-top-host` only; the protocol case forces an internal sequence number by name and cannot run on the netlist. Two host-port lines (a wrong protocol version, a frame dropped for its length) are reached only by the port's own bench, not through the pins |
+| Output level of symbols the host does not scale | the peak limit of 2,000 LSB holds for every symbol that the reference host scales. A descriptor written by hand with a higher `output_gain` can still clip, and through its window suffix it can push the first samples of the next symbol past the bound. The stored clip case's unused segment slots carry a modulation field that the model's encoder leaves at zero; no slot with its valid bit clear is read, so the test clears that field before it compares the bytes |
+| Error lines of Icarus runs | Icarus prints a simulation `$error` and carries on. The memory self-check's result script now fails on such lines, which a planted fault in the drain's next-word register showed it did not before. The other benches that run under Icarus, the back-of-cluster four-state run and `tb-top-xcheck`, were not checked for this |
+| Lockstep check limits | `retime-check` starts both copies of a unit with every register at zero and compares outputs only, in Verilator. Two scheduler cases the flags depend on are rare under its random inputs (53 and 31 events in 8 million cycles), so without the scheduler's own simulation check the compare alone caught a planted fault there on three seeds of four. It reads the earlier RTL with `git show` and fails without the repository's history |
 | Protocol models | the host-reset command is issued only in the first session of each model, to keep the state space small |

@@ -75,3 +75,23 @@ the load beside them. The coverage figure is a little lower than release
 regions are the edge-clock start-up's fault branches, three host
 command branches and the grid fetch's symbol-length function (lines 144
 to 150).
+
+## Repeated on the retimed design, commit beb6059
+
+The checks outside CI that the RTL can change ran again on clean clones
+of commit `beb6059`, whose RTL is that of run 17 (`6d3050b`), in three
+chains side by side beside run 17's seeds. The protocol models were not
+run again, because neither they nor the host port changed.
+
+| Command | Result | Wall time |
+|---|---|---|
+| `make coverage COVERAGE_JOBS=3` | 97.54% of the RTL's lines (4,315 of 4,424), top-level cases alone 97.38%, every bench 97.60% | 69 min 6 s |
+| `make tb-top-fullload` | 11,800,897 passed, 0 failed; grid wait 1,155 of 4,461 | 11 min 14 s |
+| `make tb-top-fullload-worst-mix` | 11,800,897 passed, 0 failed; grid wait 1,881 | 7 min 34 s |
+| `make tb-top-fullload-all-512` | 11,800,897 passed, 0 failed; grid wait 446 | 8 min 25 s |
+| `make tb-top-fullload-all-512e` | 11,800,897 passed, 0 failed; grid wait 452 | 8 min 19 s |
+| `make tb-top-refloss` | 7,430,810 passed, 0 failed | 35 min 58 s |
+| `make netlist-smoke` | `tb-top-mix` on the netlist of `make synth`: 741,684 passed, 0 failed (RTL 741,678), both sides matching the RTL run | 86 min 16 s |
+
+The grid waits and pass counts are those of the mended design, as they
+should be with every retimed output unchanged in every cycle.
