@@ -910,8 +910,8 @@ minutes, after which ``make full`` counts them as failed.
 The synthesis time is that of run 16's ``make synth`` on a clean clone of
 ``10701d7``, with other jobs running (run 17's took 10 min 58 s on a more
 heavily loaded machine). Run 17 built the bitstream from a clean clone of
-``6d3050b`` with ``make full``, and the committed seed 2 and seed 5 met
-every clock and check.
+``6d3050b`` with ``make full``, and the committed seed 2 and seeds 3 and 5
+met every clock and check.
 Loading
 the bitstream into the configuration flash is done with the board team's
 own programmer and is not part of the project.

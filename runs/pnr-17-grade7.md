@@ -11,18 +11,22 @@ slowed (runs/unit-ooc-retimed.md). Beside the four seeds of `run_full.sh`
 ## Result
 
 The committed seed 2 met every clock and every post-route check, with the
-worst `clk_dp` path 10.5% inside its period, and seed 5 met every clock as
+worst `clk_dp` path 10.5% inside its period, and seeds 3 and 5 did as
 well, so the run passes: the committed seed and at least one other. Seeds
 1 and 8 passed too. Seed 7 missed `clk_sys` by 0.7%, and seed 4 stalled in
 the static placer's strict legalisation.
 
-| Clock | Target (MHz) | Seed 2 (committed) | Seed 5 | Seed 1 | Seed 8 | Seed 7 | Run 16, seed 1 |
-|---|---|---|---|---|---|---|---|
-| `clk_dp` | 92.17 | 101.81 | 101.38 | 107.99 | 113.97 | 107.84 | 92.69 |
-| `clk_sys` | 125.00 | 129.07 | 127.36 | 138.27 | 133.67 | 124.07, missed | 140.55 |
-| `clk_eth_rx` | 125.00 | 130.62 | 131.01 | 135.04 | 135.78 | 127.71 | 129.32 |
-| `clk_ctl` | 62.50 | 132.57 | 131.65 | 130.96 | 127.55 | 128.27 | 121.54 |
-| `clk_out` left, right | 138.27 | 215.98, 229.94 | 214.18, 194.86 | 201.65, 195.85 | 212.68, 208.33 | 206.14, 215.42 | 204.92, 193.87 |
+```
+committed seed 2: pass, other seeds passing: 2 of 3
+```
+
+| Clock | Target (MHz) | Seed 2 (committed) | Seed 3 | Seed 5 | Seed 1 | Seed 8 | Seed 7 | Run 16, seed 1 |
+|---|---|---|---|---|---|---|---|---|
+| `clk_dp` | 92.17 | 101.81 | 107.63 | 101.38 | 107.99 | 113.97 | 107.84 | 92.69 |
+| `clk_sys` | 125.00 | 129.07 | 133.40 | 127.36 | 138.27 | 133.67 | 124.07, missed | 140.55 |
+| `clk_eth_rx` | 125.00 | 130.62 | 145.14 | 131.01 | 135.04 | 135.78 | 127.71 | 129.32 |
+| `clk_ctl` | 62.50 | 132.57 | 126.06 | 131.65 | 130.96 | 127.55 | 128.27 | 121.54 |
+| `clk_out` left, right | 138.27 | 215.98, 229.94 | 201.94, 197.16 | 214.18, 194.86 | 201.65, 195.85 | 212.68, 208.33 | 206.14, 215.42 | 204.92, 193.87 |
 
 ```
 Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 130.62 MHz (PASS at 125.00 MHz)
@@ -32,7 +36,7 @@ Info: Max frequency for clock                 '$glbnet$clk_sys': 129.07 MHz (PAS
 22 clock-domain pairs, 0 outside their bound or unlisted
 ```
 
-On seeds 1, 2, 5 and 8 `post_route_failures.txt` reads "none" and the
+On seeds 1, 2, 3, 5 and 8 `post_route_failures.txt` reads "none" and the
 crossing report reads "22 clock-domain pairs, 0 outside their bound or
 unlisted". The post-route figures of the committed seed:
 
@@ -49,7 +53,7 @@ unlisted". The post-route figures of the committed seed:
 The design uses 61,967 of 83,640 LUT cells, 60,024 flip-flops, 166 DP16KD
 and 104 MULT18X18D. Synthesis took 10 min 58 s. Placement of seed 2 took
 997 s and router1 3,174 s (seed 1: 965 s and 4,095 s, seed 5: 752 s and
-4,820 s), with up to eight nextpnr processes and the release checks
+4,820 s, seed 3: 731 s and 6,041 s), with up to eight nextpnr processes and the release checks
 running beside them. The placement of seed 2 is in
 `runs/img/pnr-17-grade7.png`.
 
@@ -79,8 +83,8 @@ its seeds were stopped. On the final netlist seed 1 placed at once and
 seed 4 stalled; it was stopped after 15 minutes in strict legalisation
 and counts as failed, and seed 8 was started in its place.
 
-Seeds 3 and 6 were still in router1 when this record was written (over
-2,500 arcs overused after 80 minutes).
+Seed 6 was still in router1 when this record was written, with about 400
+arcs overused after 100 minutes, and was then stopped.
 
 Not checked by this run: the clock-domain pair check and the hold check
 read the report after nextpnr ends, so a seed that fails a clock in
