@@ -92,6 +92,7 @@ run again, because neither they nor the host port changed.
 | `make tb-top-fullload-all-512e` | 11,800,897 passed, 0 failed; grid wait 452 | 8 min 19 s |
 | `make tb-top-refloss` | 7,430,810 passed, 0 failed | 35 min 58 s |
 | `make netlist-smoke` | `tb-top-mix` on the netlist of `make synth`: 741,684 passed, 0 failed (RTL 741,678), both sides matching the RTL run | 86 min 16 s |
+| `make tb-top-host-upload` | 11,900,808 passed, 0 failed | 16 min 31 s |
 
 The grid waits and pass counts are those of the mended design, as they
 should be with every retimed output unchanged in every cycle.
