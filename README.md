@@ -177,8 +177,11 @@ the final RTL (runs/release-checks.md). The grade-8 figures of release
 - **Verification outside CI.** On the final RTL the benches cover
   97.54% of the RTL's lines, the host port counted from the cases that
   drive its pins, `make netlist-smoke` passes `tb-top-mix` on the netlist
-  of `make synth`, and the four full-load mixes and the reference losses
-  pass with the same grid waits as before (runs/release-checks.md).
+  of `make synth`, and the four full-load mixes, the reference losses and
+  the upload case pass with the same grid waits as before
+  (runs/release-checks.md). `make netlist-host` last passed on the mended
+  design before the retiming, `10701d7`; its run on the final netlist did
+  not finish before this landing.
   `make top-case-plants` shows the two checks of the new cases that pass on
   the unmended design failing on a planted fault (runs/top-case-plants.md). `tb-top-xcheck` shows no unknown control output
   after reset in a four-state Icarus run. Both Murphi models of the host

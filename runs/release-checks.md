@@ -96,3 +96,6 @@ run again, because neither they nor the host port changed.
 
 The grid waits and pass counts are those of the mended design, as they
 should be with every retimed output unchanged in every cycle.
+`make netlist-host` was started after `netlist-smoke` and was still
+compiling the netlist bench after 80 minutes when this record was
+written, so its last pass is the one on `10701d7` above.
