@@ -428,7 +428,9 @@ reset. The sequencer sees it within three ``clk_ctl`` cycles and restarts
 the datapath exactly as after a relock: flush, prime, and start at the
 first boundary of the grid that the next pulse sets up. A late pulse
 counts first as a missing pulse at the point where it was due and then as
-a slip.
+a slip. Frame timing judges no pulse on the grid that a slip has
+abandoned, so an early pulse counts as a slip alone, even when its due
+point passes before the restart resets frame timing.
 
 A pulse that is not seen when due, 264 cycles before a frame ends, is
 bridged by the local count. ``MISSING_COUNT`` and ``EVENTS.missing_pulse``

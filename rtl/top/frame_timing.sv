@@ -136,7 +136,9 @@ module frame_timing #(
       run_early <= 1'b0;
       frame_count_early <= '0;
     end else begin
-      missing_early <= pulse_point && !pulse;
+      // The grid a slip abandons is not judged again, so an early pulse
+      // that passes its due point before the restart is a slip alone.
+      missing_early <= pulse_point && !pulse && !slip_early;
       if (slip) slip_early <= 1'b1;
       if (slip || slip_early) run_early <= 1'b0;
       else if (start) run_early <= 1'b1;

@@ -160,6 +160,7 @@ module tb_frame_timing;
     if (!slip_request) fail("early pulse not taken as a slip");
     if (run) fail("run still high after a slip");
     clocks(10);
+    if (missing_seen != 1) fail("early pulse reported missing at its due point");
 
     // restart and the same latency after a reset at another phase
     restart();
