@@ -1222,7 +1222,7 @@ When requests meet
    * - Case
      - Outcome
    * - Host write to SDRAM content that is being replayed
-     - Each aligned 64-byte block is seen by a replay read either wholly old or wholly new. Which one, and the order between blocks, is free.
+     - A replay read is one run of the grid fetch, of at most 32 words. The fetch reads a symbol record in such runs from the record's start, the first run reaching 32 words or the row end. The words that one run reads of an aligned 64-byte block of a host write are either all old or all new. A block that two runs share, which a record that does not start on a 64-byte boundary has, can be seen partly old and partly new, each word being either the old or the new one. For example, a record at byte address 0x12350 ends a run with word 0x24C9 and starts the next with word 0x24CA, so a rewrite of the block of words 0x24C8 to 0x24CF that lands between the two runs is seen two words old and six new. Which one each block or word shows, and the order between blocks, is free.
    * - ``PLAYLIST_BASE`` written near a frame boundary
      - Every stream swaps in the same frame, the playing frame plus two as latched by the grid fetch. A write less than about 1 us before a boundary may be latched in either frame, so the swap lands in the frame after the write plus two or plus three. ``swap_frame`` tells which.
    * - ``PLAYLIST_BASE`` written twice before the first swap

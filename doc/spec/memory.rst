@@ -484,8 +484,10 @@ Both ready signals stay low during reset and until the initialization is done,
 about 200 us after power-up. Words of a write burst go to consecutive addresses.
 They are collected into a two-slot buffer of 32 words and written as runs that
 end at ``host_wr_last``, at a row end, or at the first 64-byte boundary once a
-run holds 25 words. A replay read is one run, so it sees each aligned 64-byte
-block of a host write either all old or all new.
+run holds 25 words. A replay read is one run of the grid fetch, so the words it
+reads of an aligned 64-byte block of a host write are either all old or all
+new, and a block that two runs of a record share can be seen partly old and
+partly new.
 
 One read request is accepted at a time, and the next is accepted once the
 previous one has gone out as runs. A read starts only when every accepted write
