@@ -205,7 +205,7 @@ the final RTL (runs/release-checks.md). The grade-8 figures of release
 |---|---|
 | Seeds of run 17 that missed | seed 7 missed `clk_sys` at 124.07 MHz on a path from the host port's write address into host access's `fill_slot` and the controller's `host_write_done`, 8.06 ns with 5.94 ns of routing. Seed 4 stalled in placement (next row). Seed 6 was stopped in router1 after 100 minutes with about 400 arcs still overused (runs/pnr-17-grade7.md). `clk_eth_rx` met on every finished seed of run 17 (127.71 to 145.14 MHz), though it missed on seed 9 of run 16 on the receive path of runs 14 and 15, for which the receive FIFO beside the RGMII pins and a register stage towards `clk_sys` remain the known remedy (runs/pnr-14-grade7.md) |
 | Placer stalls | the static placer's strict legalisation stalled on seed 4 of run 17, on seeds 1 and 3 of the netlist that run 17 first placed and on seeds 2, 6, 7 and 8 of run 16, as on one seed each of runs 13 and 15. Those seeds were stopped after 15 to 17 minutes in it, while the others left it within five. Seed 1, the committed seed until then, was one of them, so the committed seed is now 2. `make full` waits for every seed, so a stalled seed has to be stopped by hand, and it then counts as failed. Region constraints are a likely cause, since the ring-port and copy cells are confined to their quadrants and the SDRAM phy registers stalled the legaliser in the same way before they got fixed sites (`flow/place_sdram_phy.py`), but this was not shown |
-| Whole cluster out of context, seeds 3 and 4 | on the final RTL the cluster meets 123 MHz on seeds 1 and 2 (127.16 and 131.73 MHz) but reaches 121.37 MHz on seed 3 and 110.99 MHz on seed 4, on paths that the retiming does not touch: the front's ring loader from the overlap check's load into `pass_entry`, and the stream buffers' write side from `in_stream` into `write_last`, each with 6.5 to 6.7 ns of routing (runs/unit-ooc-retimed.md). Before the retiming seeds 3 and 4 reached 125.08 and 131.18 MHz |
+| Whole cluster out of context, seeds 3 and 4 | on the final RTL the cluster meets 123 MHz on seeds 1 and 2 (127.16 and 131.73 MHz) but reaches 121.37 MHz on seed 3 and 110.99 MHz on seed 4, on paths that the retiming does not touch: the front's ring loader from the overlap check's load into `pass_entry`, and the stream buffers' write side from `in_stream` into `write_last`, each with 6.5 to 6.7 ns of routing (runs/unit-ooc-retimed.md). The RTL before the retiming, `ec904e0`, reaches 126.15 and 126.29 MHz on seeds 3 and 4, and the first full retiming, `9dcd51d`, reached 125.08 and 131.18 MHz |
 | Two playlist bases before a swap | `swap_pending` drops for one `clk_sys` cycle between the two swaps, so a status snapshot can show it clear for about 0.1 us while the later base still waits (doc/interface.rst). No test writes two bases before the first swap |
 | Settings take point | a set that reaches the datapath in the last 1,024 samples of a frame is taken a frame later, and a take while stopped within 2.77 us of the start moves the start to the next pulse, because the rotation factors of the primed symbols are worked out again (doc/interface.rst). The bound of 701 samples between a factor job and its symbol is asserted in `tb-cluster` only, and no case commits within 33 us of a boundary |
 | Memory reset | the reset waits for the host write buffer to drain and has no time-out, so a hung SDRAM controller would hold the reset and the datapath restart. A system PLL loss of lock resets at once and can lose up to 512 acknowledged bytes, with a new host session |

@@ -16,8 +16,8 @@ a build folder of its own, on a copy of the tree named in the table.
 |---|---|---|---|---|---|---|
 | whole cluster (`back-ooc`), seed 1 | `clk_dp` | 123 | 119.55, missed | 122.88, missed | 131.87 | 127.16 |
 | whole cluster, seed 2 | `clk_dp` | 123 | 123.67 | 133.17 | 133.01 | 131.73 |
-| whole cluster, seed 3 | `clk_dp` | 123 | | 122.56, missed | 125.08 | 121.37, missed |
-| whole cluster, seed 4 | `clk_dp` | 123 | | 127.49 | 131.18 | 110.99, missed |
+| whole cluster, seed 3 | `clk_dp` | 123 | 126.15 | 122.56, missed | 125.08 | 121.37, missed |
+| whole cluster, seed 4 | `clk_dp` | 123 | 126.29 | 127.49 | 131.18 | 110.99, missed |
 | scheduler (`scheduler-ooc`), seeds 1 and 2 | `clk_dp` | 123 | 163.91, 157.31 | 163.53, 158.83 | 167.17, 160.03 | same RTL as `9dcd51d` |
 | playout stage (`playout-ooc`), seeds 1 and 2 | `clk_dp` | 123 | 136.50, 134.19 | 143.68, 139.12 | same RTL as the first attempt | 140.37, 133.49 |
 | grid fetch (`fetch-ooc`), seeds 1 and 2 | `clk_sys` | 166 | 170.33, 172.98 | 177.02, 162.44 missed | 174.37, 174.61 | same RTL as `9dcd51d` |
@@ -26,7 +26,9 @@ a build folder of its own, on a copy of the tree named in the table.
 
 The "before" column is `ec904e0` run again on this machine for the cluster
 (119.55 and 123.67 MHz, as in runs/unit-ooc-mended.md) and that record's
-figures for the other units. Seeds 1 and 2 are the seeds that the unit
+figures for the other units. Its cluster seeds 3 and 4 were run later, with
+`make back-ooc BACK_SEED=3` and `BACK_SEED=4` on a checkout of `ec904e0`,
+each in a build folder of its own (126.15 and 126.29 MHz, 247 s and 202 s). Seeds 1 and 2 are the seeds that the unit
 records compare. Seeds 3 and 4 of the cluster were run for a wider view,
 and on the final RTL they miss on paths that none of these commits touch
 (below).
