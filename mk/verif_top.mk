@@ -25,10 +25,11 @@ TOP_TB_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 4 \
 
 .PHONY: tb-top tb-top-binary tb-top-mix tb-top-numerology tb-top-dmrs tb-top-oneblock \
   tb-top-latency tb-top-swap tb-top-framesync tb-top-resets tb-top-fullload tb-top-refloss \
-  tb-top-xcheck tb-top-dac-unlock tb-top-late-pulse
+  tb-top-xcheck tb-top-dac-unlock tb-top-late-pulse tb-top-early-pulse
 
 tb-top: tb-top-mix tb-top-numerology tb-top-dmrs tb-top-oneblock tb-top-latency tb-top-swap \
-  tb-top-framesync tb-top-resets tb-top-xcheck tb-top-dac-unlock tb-top-late-pulse
+  tb-top-framesync tb-top-resets tb-top-xcheck tb-top-dac-unlock tb-top-late-pulse \
+  tb-top-early-pulse
 
 # One build serves every case. Cases run side by side in CI, so the build
 # runs under a lock and the sub-make checks the binary's age only once it
@@ -125,6 +126,11 @@ tb-top-dac-unlock:
 tb-top-late-pulse:
 	$(call top_case,tb-top-late-pulse,$(TOP_TB_MODEL) $(TOP_TB_DIR)/tb-top-late-pulse \
 	  --seed $(TOP_TB_SEED) --scenario cluster-mix --samples 4096,late_pulse.txt,\
+	  +ref_ppm=28 +ref_drift=10 +osc_ppm=-55 +max_us=60000,$(TOP_TB_LONG_TIMEOUT))
+
+tb-top-early-pulse:
+	$(call top_case,tb-top-early-pulse,$(TOP_TB_MODEL) $(TOP_TB_DIR)/tb-top-early-pulse \
+	  --seed $(TOP_TB_SEED) --scenario cluster-mix --samples 4096,early_pulse.txt,\
 	  +ref_ppm=28 +ref_drift=10 +osc_ppm=-55 +max_us=60000,$(TOP_TB_LONG_TIMEOUT))
 
 # outside CI

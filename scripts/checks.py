@@ -17,6 +17,7 @@ CHECKS = [
     {"name": "tb-top-short-frames", **TOP_LONG_CASE, "cmd": "make -s tb-top-short-frames"},
     {"name": "tb-top-enable-start", **TOP_LONG_CASE, "cmd": "make -s tb-top-enable-start"},
     {"name": "tb-top-late-pulse", "after": ["tb-top-build"], "timeout": 2400, "cmd": "make -s tb-top-late-pulse"},
+    {"name": "tb-top-early-pulse", "after": ["tb-top-build"], "timeout": 2400, "cmd": "make -s tb-top-early-pulse"},
     {"name": "tb-top-host-build", "after": ["tools"], "timeout": 1200, "cmd": "make -s tb-top-host-binary"},
     {"name": "tb-top-host-refloss", "after": ["tb-top-host-build"], "timeout": 1600,
      "cmd": "make -s tb-top-host-refloss"},
