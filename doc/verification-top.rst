@@ -344,6 +344,10 @@ run side by side.
      - ``cluster-mix``, 4,096
      - a pulse one reference period late, then after a compared restart one two periods late, and after another one three periods late, so that every lateness of the interface's one to three periods is tried. Each must leave ``EVENTS`` at exactly ``0x38`` (``slip``, ``missing_pulse`` and ``restart``) and move ``MISSING_COUNT`` and ``SLIP_COUNT`` by one
      - yes
+   * - ``tb-top-early-pulse``
+     - ``cluster-mix``, 4,096
+     - a pulse one reference period early, then after a compared restart one two periods early, and after another one three periods early. Each is a slip alone, so it must leave ``EVENTS`` at exactly ``0x28`` (``slip`` and ``restart``), move ``SLIP_COUNT`` by one and ``MISSING_COUNT`` by none, and leave every fault bit of ``OUTPUT_EVENTS`` and every ``STREAM_STATUS`` clear
+     - yes
 
 ``make tb-top`` runs the CI cases. ``TOP_TB_SEED`` sets the seed of the
 vectors and of every random choice, ``TOP_TB_TIMEOUT`` the wall-clock
@@ -355,11 +359,11 @@ at a mismatch, the bench binary takes ``+dump_periods=N`` and then writes
 the first ``N`` received periods of every run, as I and Q per stream, to
 ``received_left.txt`` and ``received_right.txt`` in the case directory.
 
-``tb-top-dac-unlock`` simulates 10.5 ms and ``tb-top-late-pulse`` 35 ms,
-of which three whole frames are spent with the receivers not watching. They
-took 200 s and 1,062 s of wall time with other simulations running beside
-them. The late-pulse case therefore runs under ``TOP_TB_LONG_TIMEOUT``, and
-CI gives it 2,400 s.
+``tb-top-dac-unlock`` simulates 10.5 ms, and ``tb-top-late-pulse`` and
+``tb-top-early-pulse`` 35 ms each, of which three whole frames are spent
+with the receivers not watching. They took 200 s, 1,062 s and 656 s of wall
+time with other simulations running beside them. The two pulse cases
+therefore run under ``TOP_TB_LONG_TIMEOUT``, and CI gives each 2,400 s.
 
 The 2,048-point streams reach at least nine symbols in the 20,480-period
 cases and the 512-point streams at least thirty. The latency case compares
@@ -771,6 +775,16 @@ Limits
   were kept across a restart, passes the first and third trials with seed 1
   and fails the second (``EVENTS reads 00000028`` and ``MISSING_COUNT``
   unchanged), so only the two-period trial sees that fault there.
+* An early pulse restarts the datapath before its due point is judged,
+  except when it is one reference period early. The restart resets frame
+  timing 4.9 to 6.4 ``clk_dp`` cycles after the pulse is seen, depending on
+  where the ``clk_ctl`` edges fall, while a missing pulse judged at a due
+  point three cycles after the pulse reaches the status crossing in the
+  sixth cycle. A design that judges the abandoned due point therefore fails
+  only the one-period trial of ``tb-top-early-pulse``, and only at about
+  29% of the ``clk_ctl`` phases. With ``TOP_TB_SEED`` at 1 the case passes
+  on such a design (runs/top-case-plants.md). The frame timing unit bench
+  checks the gate directly with a pulse five cycles early.
 * The host port model knows the SDRAM initialization only by its two
   waits, so a memory side that raised ready after the wait but before its
   precharge, refreshes and mode register would still pass.
