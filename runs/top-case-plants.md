@@ -1,4 +1,4 @@
-# Planted faults of the top-level cases and the late-pulse trials
+# Planted faults of the top-level cases and the late- and early-pulse trials
 
 Two checks of the mends' top-level cases passed on the design before the
 mends (commit `122de58`) as well, so they had never been seen to fail:
@@ -86,3 +86,60 @@ The whole CI (`.ci/run`) was not run, and the other cases were not rerun.
 Only seed 1 was run, so one pulse delay and one phase of the status
 handshake were tried for each lateness. The plants were not run on
 `122de58`.
+
+## Early pulse
+
+`tb-top-early-pulse` was run with `make -s tb-top-early-pulse` on commit
+`06fd2df` and on a scratch checkout of the same commit with the
+`&& !slip_early` term taken off the `missing_early` line of
+`rtl/top/frame_timing.sv`, so frame timing again judged the due point that
+a slip abandons. Both drew a pulse delay of 8.828 ns, and both passed.
+
+| Trial | `06fd2df` | without the gate |
+|---|---|---|
+| one period early | `EVENTS` 0x28, one slip, no missing | the same |
+| two periods early | `EVENTS` 0x28, one slip, no missing | the same |
+| three periods early | `EVENTS` 0x28, one slip, no missing | the same |
+| summary | 444,470 passed, 0 failed | 444,470 passed, 0 failed |
+| wall time, bench build included | 656 s on two cores | 589 s on four cores |
+
+The case does not catch the fault with seed 1, and the two- and
+three-period trials cannot catch it at all. The pulse is seen in `clk_dp`
+cycle 0 and `slip_request` rises at cycle 2. Two `clk_ctl` flops and the
+sequencer's own register later, `hold_dp` resets frame timing
+asynchronously 53.7 to 69.7 ns after the pulse, which is 4.9 to 6.4
+cycles, depending on where the next `clk_ctl` edge falls. A due point
+`3N` cycles after the pulse sets `missing_pulse` at cycle `3N + 2`, and
+`dp_status` takes it at cycle `3N + 3`, so only the one-period trial
+(cycle 6) can get there first, and only when the first `clk_ctl` edge
+comes more than 11.4 ns after `slip_request` rises, about 29% of the
+phases.
+
+To see the checks fail at all, the bench binary was run directly with the
+case's plusargs on shorter scratch scripts. On the ungated copy, three
+one-period trials with a restart between them were run with seeds 2, 3
+and 4 (651 to 655 s each, four runs side by side). Seeds 2 and 3 caught
+the fault in their third trial, and seed 4 in none, which is 2 of 9
+trials:
+
+    FAIL 34901.076 us: host port: EVENTS reads 00000038, expected 00000028 under mask 0000003f
+    FAIL 34901.220 us: host port: MISSING_COUNT reads 00000001, expected missing + 0 = 00000000 under ffffffff
+
+A third copy of `06fd2df` counted a missing pulse at every slip
+(`missing_early <= (pulse_point && !pulse) || slip;`) and fed
+`slip_request` into the left side's `slip` event and stream 0's `bad_size`
+bit in `rtl/top/dursey_top.sv`. Its first trial alone, with seed 1, failed
+every check of the trial (148,172 passed, 4 failed, 269 s):
+
+    FAIL 14401.468 us: host port: EVENTS reads 00000038, expected 00000028 under mask 0000003f
+    FAIL 14401.612 us: host port: MISSING_COUNT reads 00000001, expected missing + 0 = 00000000 under ffffffff
+    FAIL 14401.900 us: host port: OUTPUT_EVENTS reads 00000002, expected 00000000 under mask 00003e3e
+    FAIL 14402.044 us: host port: STREAM_STATUS[0] reads 01, model 00
+
+The load average was 12 to 22 throughout.
+
+### Not run
+
+The whole case was run with seed 1 only, and the other cases and the
+whole CI were not rerun. No run placed the pulse at a chosen `clk_ctl`
+phase, so a catch of the ungated design by this case rests on the seed.
