@@ -598,6 +598,129 @@ module tb_top;
     note($sformatf("uploads: %0d bursts, %0d words verified, %0d wrong", upload_count, verified, bad));
   endtask
 
+`ifndef GATE_NETLIST
+  // pulse placement against clk_ctl
+  // These reach into the device, so they exist only in the RTL bench. The
+  // edge counts of the reference and clk_ctl are noted every millisecond, and
+  // a placed start takes both periods over the window since the older note.
+  longint control_edges = 0;
+  realtime control_last_edge = 0.0;
+  longint window_reference_edges = 0;
+  realtime window_reference_time = 0.0;
+  longint window_control_edges = 0;
+  realtime window_control_time = 0.0;
+  longint note_reference_edges = 0;
+  realtime note_reference_time = 0.0;
+  longint note_control_edges = 0;
+  realtime note_control_time = 0.0;
+
+  always @(posedge dut.clk_ctl) begin
+    control_edges++;
+    control_last_edge = $realtime;
+  end
+
+  initial forever begin
+    #1.0e6;
+    window_reference_edges = note_reference_edges;
+    window_reference_time = note_reference_time;
+    window_control_edges = note_control_edges;
+    window_control_time = note_control_time;
+    note_reference_edges = tester.edge_count;
+    note_reference_time = tester.previous_edge;
+    note_control_edges = control_edges;
+    note_control_time = control_last_edge;
+  end
+
+  // slip_request rises one reference period after the edge that launches
+  // the pulse: the I/O flop takes the pulse at the next clk_dp edge, and
+  // frame timing needs two more.
+  real placed_lead = -1.0;
+
+  task automatic start_placed(input int first, input int shift, input real target);
+    longint edges_now;
+    realtime reference_now;
+    longint control_now;
+    realtime control_time;
+    real reference_period;
+    real control_period;
+    int best;
+    real best_error;
+    edges_now = tester.edge_count;
+    reference_now = tester.previous_edge;
+    control_now = control_edges;
+    control_time = control_last_edge;
+    if (window_control_edges == 0 || reference_now - window_reference_time < 0.9e6) begin
+      fail("fs_start_placed: less than a millisecond of clock edges noted");
+      return;
+    end
+    reference_period = (reference_now - window_reference_time)
+                       / real'(edges_now - window_reference_edges);
+    control_period = (control_time - window_control_time) / real'(control_now - window_control_edges);
+
+    // A delay one period longer moves the lead by the reference period
+    // modulo clk_ctl, about 0.55 ns, so 32 delays cover every phase.
+    if (first < 1) first = 1;
+    best = first;
+    best_error = 1.0e9;
+    for (int delay = first; delay < first + 32; delay++) begin
+      realtime slip_rise;
+      real cycles;
+      real lead;
+      slip_rise = reference_now + real'(delay + FRAME_PERIODS + shift + 1) * reference_period;
+      cycles = (slip_rise - control_time) / control_period;
+      lead = (1.0 - (cycles - $floor(cycles))) * control_period;
+      if ((lead > target ? lead - target : target - lead) < best_error) begin
+        best = delay;
+        best_error = lead > target ? lead - target : target - lead;
+        placed_lead = lead;
+      end
+    end
+    tester.start(best);
+    note($sformatf("frame-sync train started after %0d periods, so the pulse moved by %0d raises slip_request %0.3f ns before a clk_ctl edge (periods %0.6f and %0.6f ns)",
+                   best, shift, placed_lead, reference_period, control_period));
+  endtask
+
+  // slip restart against the pulse
+  realtime pulse_sampled_at = -1.0;
+  realtime status_edge_at = -1.0;
+  realtime slip_request_at = -1.0;
+  realtime slip_control_edge_at = -1.0;
+  realtime restart_at = -1.0;
+
+  // A pulse one period early has its due point at clk_dp edge 3 after the
+  // edge that samples it, sets missing_pulse at edge 5, and dp_status, which
+  // the restart does not reset, takes it at edge 6. Only a restart after
+  // that edge lets a trial see the due point judged.
+  always @(posedge dut.frame_sync_sampled) begin
+    pulse_sampled_at = $realtime;
+    status_edge_at = -1.0;
+    repeat (6) @(posedge dut.clk_dp);
+    status_edge_at = $realtime;
+  end
+
+  always @(posedge dut.slip_request) begin
+    slip_request_at = $realtime;
+    @(posedge dut.clk_ctl);
+    slip_control_edge_at = $realtime;
+  end
+
+  always @(posedge dut.rst_dp) restart_at = $realtime;
+
+  task automatic check_restart_late();
+    if (pulse_sampled_at < 0.0 || status_edge_at < pulse_sampled_at
+        || restart_at < pulse_sampled_at || slip_request_at < pulse_sampled_at) begin
+      fail("no slip and datapath reset after the last frame-sync pulse");
+      return;
+    end
+    note($sformatf("datapath reset %0.3f ns after the pulse was sampled, clk_dp edge 6 at %0.3f ns, first clk_ctl edge %0.3f ns after slip_request rose",
+                   restart_at - pulse_sampled_at, status_edge_at - pulse_sampled_at,
+                   slip_control_edge_at - slip_request_at));
+    check(restart_at > status_edge_at,
+          $sformatf("datapath reset %0.3f ns after the pulse was sampled, before clk_dp edge 6 at %0.3f ns, so a missing pulse judged at the due point never reaches dp_status and the trial cannot see it",
+                    restart_at - pulse_sampled_at, status_edge_at - pulse_sampled_at));
+  endtask
+`endif
+
   // bench actions from the host script
 
   int awaited_starts = 0;
@@ -652,6 +775,13 @@ module tb_top;
       "fs_skip": tester.skip_next();
       "fs_shift": tester.shift_next(int'(value[1]));
       "fs_offset": tester.set_offset(value[1]);
+`ifdef GATE_NETLIST
+      "fs_start_placed", "check_restart_late":
+        fail($sformatf("%s reaches into the RTL and has no netlist form", tokens[0]));
+`else
+      "fs_start_placed": start_placed(int'(value[1]), int'(value[2]), value[3]);
+      "check_restart_late": check_restart_late();
+`endif
       "wait_pulse": begin
         int seen;
         seen = tester.pulses;
