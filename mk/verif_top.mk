@@ -131,7 +131,7 @@ tb-top-late-pulse:
 tb-top-early-pulse:
 	$(call top_case,tb-top-early-pulse,$(TOP_TB_MODEL) $(TOP_TB_DIR)/tb-top-early-pulse \
 	  --seed $(TOP_TB_SEED) --scenario cluster-mix --samples 4096,early_pulse.txt,\
-	  +ref_ppm=28 +ref_drift=10 +osc_ppm=-55 +max_us=60000,$(TOP_TB_LONG_TIMEOUT))
+	  +ref_ppm=28 +osc_ppm=-55 +max_us=60000,$(TOP_TB_LONG_TIMEOUT))
 
 # outside CI
 tb-top-fullload:
