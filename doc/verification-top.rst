@@ -75,9 +75,12 @@ schedules it.
 Clock settings
 ~~~~~~~~~~~~~~
 
-Every CI case runs with both clocks off nominal and drifting, for example
+Every CI case runs with both clocks off nominal, and every one but
+``tb-top-early-pulse`` with at least one of them drifting, for example
 +37 ppm drifting at -20 ppm/ms on the reference and -45 ppm drifting at
-+30 ppm/ms on the oscillator. The frame-sync pulse leaves a fixed delay
++30 ppm/ms on the oscillator. The early-pulse case keeps fixed offsets
+(+28 ppm and -55 ppm), because it places a pulse against ``clk_ctl`` a
+frame ahead. The frame-sync pulse leaves a fixed delay
 after its reference edge, drawn per run. ``tb_top`` draws it from the
 tester's window of 3.0 to 9.0 ns in the interface document, and
 ``tb_top_host`` from 2.0 to 8.85 ns. In simulation ``clk_dp`` rises on the
@@ -243,6 +246,10 @@ vector directory.
      - oscillator stopped for a time, offset and drift
    * - ``fs_start DELAY``, ``fs_stop``, ``fs_skip``, ``fs_shift PERIODS``, ``fs_offset NS``
      - tester control, in reference periods
+   * - ``fs_start_placed FIRST SHIFT NS``
+     - tester started at the delay, of the 32 from ``FIRST`` on, at which the pulse that ``fs_shift SHIFT`` will move in the next frame raises ``slip_request`` ``NS`` before a ``clk_ctl`` edge. Both periods are averaged over at least the last millisecond, so the clocks must not drift
+   * - ``check_restart_late``
+     - ``rst_dp`` must have risen after the sixth ``clk_dp`` edge from the one that sampled the last pulse
    * - ``wait_pulse US``, ``wait_pulse_near US TIMEOUT_US``
      - wait for the next pulse, or until it is due within a time
    * - ``expect_mute US``
@@ -346,7 +353,7 @@ run side by side.
      - yes
    * - ``tb-top-early-pulse``
      - ``cluster-mix``, 4,096
-     - a pulse one reference period early, then after a compared restart one two periods early, and after another one three periods early. Each is a slip alone, so it must leave ``EVENTS`` at exactly ``0x28`` (``slip`` and ``restart``), move ``SLIP_COUNT`` by one and ``MISSING_COUNT`` by none, and leave every fault bit of ``OUTPUT_EVENTS`` and every ``STREAM_STATUS`` clear
+     - a pulse two reference periods early, then after a compared restart a pulse one period early, and after another one three periods early. Each is a slip alone, so it must leave ``EVENTS`` at exactly ``0x28`` (``slip`` and ``restart``), move ``SLIP_COUNT`` by one and ``MISSING_COUNT`` by none, and leave every fault bit of ``OUTPUT_EVENTS`` and every ``STREAM_STATUS`` clear. The one-period trial is placed against ``clk_ctl`` so that the restart comes after a missing pulse judged at its due point would reach the status crossing, and ``check_restart_late`` confirms it
      - yes
 
 ``make tb-top`` runs the CI cases. ``TOP_TB_SEED`` sets the seed of the
@@ -361,7 +368,7 @@ the first ``N`` received periods of every run, as I and Q per stream, to
 
 ``tb-top-dac-unlock`` simulates 10.5 ms, and ``tb-top-late-pulse`` and
 ``tb-top-early-pulse`` 35 ms each, of which three whole frames are spent
-with the receivers not watching. They took 200 s, 1,062 s and 656 s of wall
+with the receivers not watching. They took 200 s, 1,062 s and 630 s of wall
 time with other simulations running beside them. The two pulse cases
 therefore run under ``TOP_TB_LONG_TIMEOUT``, and CI gives each 2,400 s.
 
@@ -763,8 +770,9 @@ Limits
   in the period that the stop cut short, are not compared.
 * A loss of lock of the DAC PLL with the reference running has no cause
   on the board model, so ``dac_unlock`` calls a task of the PLL model
-  inside the device. This is the one place where a ``tb_top.sv`` case
-  reaches in.
+  inside the device. The placed start and ``check_restart_late`` also read
+  ``clk_ctl``, ``clk_dp``, ``frame_sync_sampled``, ``slip_request`` and
+  ``rst_dp`` inside the device, so they fail on the netlist bench.
 * The slip's restart follows the late pulse by a few ``clk_dp`` cycles,
   and whether it catches the missing pulse on its way to the registers
   depends on the phase of the status handshake, which drifts with the
@@ -776,15 +784,22 @@ Limits
   and fails the second (``EVENTS reads 00000028`` and ``MISSING_COUNT``
   unchanged), so only the two-period trial sees that fault there.
 * An early pulse restarts the datapath before its due point is judged,
-  except when it is one reference period early. The restart resets frame
-  timing 4.9 to 6.4 ``clk_dp`` cycles after the pulse is seen, depending on
-  where the ``clk_ctl`` edges fall, while a missing pulse judged at a due
-  point three cycles after the pulse reaches the status crossing in the
-  sixth cycle. A design that judges the abandoned due point therefore fails
-  only the one-period trial of ``tb-top-early-pulse``, and only at about
-  29% of the ``clk_ctl`` phases. With ``TOP_TB_SEED`` at 1 the case passes
-  on such a design (runs/top-case-plants.md). The frame timing unit bench
-  checks the gate directly with a pulse five cycles early.
+  except when it is one reference period early. Take that pulse as sampled
+  at ``clk_dp`` edge 0. ``slip_request`` rises at edge 2, one reference
+  period after the launching edge. Two ``clk_ctl`` periods after the first
+  ``clk_ctl`` edge that follows, the sequencer's ``hold_dp`` asserts
+  ``rst_dp``, which is 53.7 to 69.7 ns after edge 0. A missing pulse judged
+  at the due point reaches ``dp_status``, which the restart does not reset,
+  at edge 6 (65.1 ns). It is therefore counted only when that first
+  ``clk_ctl`` edge comes more than 4 x 10.85 - 2 x 16 = 11.4 ns after
+  ``slip_request`` rises, and at most 16 ns, which is 29% of the phases.
+  ``tb-top-early-pulse`` places its one-period trial at 13.7 ns, the middle
+  of that window, with 2.3 ns to either end. One more reference period of
+  start delay moves the phase by 0.55 ns, so the placed edge is within
+  0.28 ns of the aim, and a frame of prediction from periods averaged over
+  a millisecond adds about 10 ps. The two- and three-period trials cannot
+  see a judged due point. The frame timing unit bench checks the gate
+  directly with a pulse five cycles early.
 * The host port model knows the SDRAM initialization only by its two
   waits, so a memory side that raised ready after the wait but before its
   precharge, refreshes and mode register would still pass.

@@ -211,7 +211,7 @@ the final RTL (runs/release-checks.md). The grade-8 figures of release
 | Memory reset | the reset waits for the host write buffer to drain and has no time-out, so a hung SDRAM controller would hold the reset and the datapath restart. A system PLL loss of lock resets at once and can lose up to 512 acknowledged bytes, with a new host session |
 | DAC unlock | a lock loss is recorded 0.8 us late, after the reference has been seen good for 48 `clk_ctl` cycles. A reference that leaves its band and makes the PLL lose lock before the 1 ms measurement ends is recorded as `dac_unlock` as well as `reference_out_of_band` |
 | CI time | the last `.ci/run` took 1,971 s (33 minutes) on a clean clone of `e939b0e` with four nextpnr processes beside it, 2,261 s on `6d3050b` with seven, and 1,769 s (29 minutes) on `1e8425b` on an otherwise idle machine, against the twenty minutes that CI aims at. The longest checks are `tb-top-late-pulse` and `tb-top-latency`, which take 16 to 20 minutes each on a loaded machine because they wait a whole frame for each late pulse and each start |
-| New top-level cases | `tb-top-late-pulse` tries pulses one, two and three periods late, but on the unmended design only the two-period trial loses the missing pulse with seed 1, because the loss depends on where the status handshake is when the slip restarts the datapath (runs/top-case-plants.md). `tb-top-early-pulse` passes with seed 1 on the design before frame timing stopped judging the grid that a slip abandons, because only a pulse one period early has its due point judged before the restart, and then only at about 29% of the `clk_ctl` phases. `tb-top-host-memory-reset` loses writes on the unmended design only in the rounds with the reset queued behind the last write |
+| New top-level cases | `tb-top-late-pulse` tries pulses one, two and three periods late, but on the unmended design only the two-period trial loses the missing pulse with seed 1, because the loss depends on where the status handshake is when the slip restarts the datapath (runs/top-case-plants.md). In `tb-top-early-pulse` only the one-period trial can see frame timing judge the grid that a slip abandons, because the two- and three-period pulses restart the datapath before their due point. That trial is placed at a `clk_ctl` phase where the restart comes after the due point's missing pulse would reach the status crossing, and fails if the restart came sooner. The design without that gate fails the trial with seeds 1, 2 and 3. The placement needs clocks without drift, so the case runs with fixed offsets. `tb-top-host-memory-reset` loses writes on the unmended design only in the rounds with the reset queued behind the last write |
 | Parked streams | a park reaches the clusters 2 to 4 us after the table read, a settle time estimated from the ring loader's head pass and not measured. A stream listed again during priming, a retire followed by a rejoin at the next swap, and a late join are not tested |
 | Short frames | a stream with short frames takes a new playlist up to two frames before the others, at a slot that may be inside its frame. Its `GRID_WAIT_WORST` can read high, because its ring never fills |
 | Doppler offset | not started; it follows release 2.0 |
