@@ -138,8 +138,59 @@ every check of the trial (148,172 passed, 4 failed, 269 s):
 
 The load average was 12 to 22 throughout.
 
+### Placed one-period trial
+
+A seed only decided whether the one-period trial could see the fault, so
+the trial was made to test it every time. The new bench action
+`fs_start_placed` starts the tester's train at the delay, among 32 from a
+drawn first one, at which the next frame's pulse, moved one period early,
+raises `slip_request` 13.7 ns before the next `clk_ctl` edge. That is the
+middle of the 11.4 to 16 ns window in which the restart comes after the
+due point's missing pulse reaches `dp_status`. The delay is worked out from
+the reference and `clk_ctl` periods averaged over at least the last
+millisecond, so the case now runs with fixed offsets of +28 and -55 ppm and
+no drift. After the trial, `check_restart_late` fails unless `rst_dp` rose
+after the sixth `clk_dp` edge from the one that sampled the pulse. The
+one-period trial now comes second, after a restart, so that the train it
+uses is the placed one, and the two- and three-period trials keep their
+checks.
+
+Every run below is `make -s tb-top-early-pulse` under `taskset` on two
+cores, on the tree of `e5e60a7` or on a scratch copy of it with the
+`&& !slip_early` term taken off again. Runs went two at a time, at a load
+average of 6 to 8. The first two include the bench build.
+
+| Tree | Seed | Delay, predicted and seen `clk_ctl` edge after `slip_request` | `rst_dp` after the sampling edge | Summary | Wall time |
+|---|---|---|---|---|---|
+| `e5e60a7` | 1 | 2,549, 13.719 ns, 13.719 ns | 67.422 ns | 444,465 passed, 0 failed | 630 s |
+| without the gate | 1 | 2,549, 13.719 ns, 13.719 ns | 67.422 ns | 444,463 passed, 2 failed | 555 s |
+| `e5e60a7`, aim 5.0 ns | 1 | 2,565, 4.928 ns, 4.929 ns | 58.633 ns | 444,482 passed, 1 failed | 436 s |
+| without the gate | 2 | 1,818, 13.721 ns, 13.723 ns | 67.425 ns | 444,481 passed, 2 failed | 435 s |
+| without the gate | 3 | 1,587, 13.907 ns, 13.907 ns | 67.610 ns | 444,463 passed, 2 failed | 475 s |
+| `e5e60a7` | 2 | 1,818, 13.721 ns, 13.723 ns | 67.425 ns | 444,483 passed, 0 failed | 459 s |
+
+The sixth `clk_dp` edge fell 65.101 to 65.103 ns after the sampling edge
+in every run. Without the gate, every seed fails the one-period trial and
+nothing else:
+
+    FAIL 24722.980 us: host port: EVENTS reads 00000038, expected 00000028 under mask 0000003f
+    FAIL 24723.124 us: host port: MISSING_COUNT reads 00000001, expected missing + 0 = 00000000 under ffffffff
+
+Seeds 2 and 3 fail with the same two lines at 24,631.0 and 24,614.4 us.
+The run with the aim moved to 5.0 ns used a scratch copy of the case
+folder, given through `TOP_TB_CASES`, and shows the trial refusing a
+placement in the early part of the phase:
+
+    FAIL 24727.720 us: datapath reset 58.633 ns after the pulse was sampled, before clk_dp edge 6 at 65.103 ns, so a missing pulse judged at the due point never reaches dp_status and the trial cannot see it
+
+| Design | One-period trial, `06fd2df` | One-period trial, `e5e60a7` |
+|---|---|---|
+| with the gate, seed 1 | passes | passes, reset at 67.4 ns |
+| without the gate, seed 1 | passes | fails (`EVENTS`, `MISSING_COUNT`) |
+| without the gate, other seeds | caught in 2 of 9 scratch trials (seeds 2 to 4) | fails with seeds 2 and 3 |
+
 ### Not run
 
-The whole case was run with seed 1 only, and the other cases and the
-whole CI were not rerun. No run placed the pulse at a chosen `clk_ctl`
-phase, so a catch of the ungated design by this case rests on the seed.
+The whole CI was not run, and no other case was rerun. The placement was
+not tried with drifting clocks, where it is not expected to hold, and the
+netlist bench was not built with the new actions.
