@@ -21,15 +21,16 @@ committed seed 2: pass, other seeds passing: 0 of 3
 ```
 
 Seed 1, outside the rule, met every clock and every post-route check too.
-Seeds 4, 5 and 8 missed `clk_eth_rx`, and seed 3 missed `clk_dp`.
+Seeds 4, 5, 6 and 8 missed `clk_eth_rx`, seed 6 `clk_sys` as well, and
+seed 3 missed `clk_dp`.
 
-| Clock | Target (MHz) | Seed 2 (committed) | Seed 3 | Seed 4 | Seed 5 | Seed 1 | Seed 8 | Run 17, seed 2 |
-|---|---|---|---|---|---|---|---|---|
-| `clk_dp` | 92.17 | 110.44 | 81.14, missed | 113.74 | 108.98 | 102.56 | 104.87 | 101.81 |
-| `clk_sys` | 125.00 | 139.92 | 148.13 | 129.22 | 125.03 | 128.78 | 140.83 | 129.07 |
-| `clk_eth_rx` | 125.00 | 128.07 | 128.92 | 113.66, missed | 124.10, missed | 128.75 | 117.07, missed | 130.62 |
-| `clk_ctl` | 62.50 | 117.15 | 117.77 | 130.99 | 131.10 | 115.86 | 116.82 | 132.57 |
-| `clk_out` left, right | 138.27 | 213.81, 194.29 | 203.83, 207.47 | 214.50, 219.73 | 212.04, 206.48 | 204.67, 205.21 | 217.86, 194.82 | 215.98, 229.94 |
+| Clock | Target (MHz) | Seed 2 (committed) | Seed 3 | Seed 4 | Seed 5 | Seed 1 | Seed 6 | Seed 8 | Run 17, seed 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| `clk_dp` | 92.17 | 110.44 | 81.14, missed | 113.74 | 108.98 | 102.56 | 102.60 | 104.87 | 101.81 |
+| `clk_sys` | 125.00 | 139.92 | 148.13 | 129.22 | 125.03 | 128.78 | 123.11, missed | 140.83 | 129.07 |
+| `clk_eth_rx` | 125.00 | 128.07 | 128.92 | 113.66, missed | 124.10, missed | 128.75 | 121.45, missed | 117.07, missed | 130.62 |
+| `clk_ctl` | 62.50 | 117.15 | 117.77 | 130.99 | 131.10 | 115.86 | 116.13 | 116.82 | 132.57 |
+| `clk_out` left, right | 138.27 | 213.81, 194.29 | 203.83, 207.47 | 214.50, 219.73 | 212.04, 206.48 | 204.67, 205.21 | 219.78, 192.16 | 217.86, 194.82 | 215.98, 229.94 |
 
 ```
 Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 128.07 MHz (PASS at 125.00 MHz)
@@ -63,7 +64,7 @@ the release checks running beside them. The placement of seed 2 is in
 
 ## The misses
 
-Seeds 4, 5 and 8 miss `clk_eth_rx` on the same path: from the host port's
+Seeds 4, 5, 6 and 8 miss `clk_eth_rx` on the same path: from the host port's
 second receive stage (`rx_stage`, placed at x 118 to 122 beside the RGMII
 pins) through the receiver's state logic into the enable of its FIFO
 write address, placed at x 101 to 104 near the top edge. The path has
@@ -80,6 +81,11 @@ Seed 3 misses `clk_dp` on the datapath reset: `rst_dp` leaves its flop at
 falling-edge flop at (37,65), 6.16 ns with 5.35 ns of routing, against
 the half period of 5.42 ns. No other seed's worst `clk_dp` path is a reset.
 
+Seed 6 also misses `clk_sys` at 123.11 MHz, from the host port's write
+address through host access's `fill_slot` into the controller's
+`host_write_done`, 8.12 ns with 6.00 ns of routing, the path on which
+seed 7 of run 17 missed.
+
 On the committed seed the worst `clk_dp` path runs inside cluster 1's
 factor engine, from `multiplier_n` through its sum carry chain. Seed 1's
 is the left side's frame-sync event into its start-up logic, 9.75 ns, as
@@ -88,13 +94,12 @@ on run 17's committed seed.
 ## Stalled and unfinished seeds
 
 Seed 7 stayed in strict legalisation for 16 minutes while the others left
-it within five, and was stopped. It counts as failed. Seed 6 was still in
-router1 when this record was written, about 6,600 arcs overused after
-5,200 s.
+it within five, and was stopped. It counts as failed. Seed 6 took 6,296 s
+of router1, the longest of the run.
 
 Not checked by this run: the clock-domain pair check and the hold check
-read the report after nextpnr ends, so seeds 3, 4, 5 and 8, which fail a
-clock in nextpnr, have no crossing report.
+read the report after nextpnr ends, so seeds 3, 4, 5, 6 and 8, which fail
+a clock in nextpnr, have no crossing report.
 
 ## What follows
 

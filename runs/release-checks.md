@@ -99,3 +99,27 @@ should be with every retimed output unchanged in every cycle.
 `make netlist-host` was started after `netlist-smoke` and was still
 compiling the netlist bench after 80 minutes when this record was
 written, so its last pass is the one on `10701d7` above.
+
+## Repeated on the final RTL, commit c616335
+
+The checks outside CI that the RTL can change ran again on clean clones
+of commit `c616335`, the RTL of run 18, beside run 18's seeds. The
+netlist checks ran on run 18's own `make synth` netlist, in the run's
+clone. The protocol models were not run again, because neither they nor
+the host port changed.
+
+| Command | Result | Wall time |
+|---|---|---|
+| `make coverage COVERAGE_JOBS=3` | 97.54% of the RTL's lines (4,315 of 4,424), top-level cases alone 97.38%, every bench 97.60% | 34 min 49 s |
+| `make tb-top-fullload` | 11,800,897 passed, 0 failed; grid wait 1,155 of 4,461 | 4 min 5 s |
+| `make tb-top-fullload-worst-mix` | 11,800,897 passed, 0 failed; grid wait 1,881 | 4 min 0 s |
+| `make tb-top-fullload-all-512` | 11,800,897 passed, 0 failed; grid wait 446 | 3 min 45 s |
+| `make tb-top-fullload-all-512e` | 11,800,897 passed, 0 failed; grid wait 452 | 4 min 2 s |
+| `make tb-top-refloss` | 7,430,810 passed, 0 failed | 18 min 25 s |
+| `make tb-top-host-upload` | 11,900,808 passed, 0 failed | 8 min 44 s |
+| `make netlist-smoke` | `tb-top-mix` on the netlist: 741,684 passed, 0 failed (RTL 741,678), both sides matching the RTL run | 52 min 39 s |
+| `make netlist-host` | `tb-top-host` on the netlist with the real host port: 765,986 passed, 0 failed (RTL 766,330), both sides matching the RTL run | 82 min 0 s |
+
+The figures are those of the retimed design, since the new term only acts
+after a slip, which none of these cases makes. `netlist-host` finished
+this time, so its last pass is now on the final netlist.
