@@ -13,6 +13,8 @@ module host_core #(
   input  logic [7:0]  rx_byte,
   input  logic        rx_valid,
   input  logic        rx_error,
+  input  logic        rx_sfd,
+  input  logic        rx_preamble,
   output logic [7:0]  tx_byte,
   output logic        tx_enable,
   output logic        phy_reset_n,
@@ -58,7 +60,7 @@ module host_core #(
   host_receive #(
     .MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS), .UDP_PORT(UDP_PORT), .FIFO_WORDS(FIFO_WORDS)
   ) receive (
-    .clk_eth_rx, .rst_eth_rx, .rx_byte, .rx_valid, .rx_error,
+    .clk_eth_rx, .rst_eth_rx, .rx_byte, .rx_valid, .rx_error, .rx_sfd, .rx_preamble,
     .fifo_write, .fifo_write_address, .fifo_write_data, .frames_gray, .released_count,
     .frame_passed(rx_events[0]), .frame_dropped(rx_events[1]), .frame_fcs_error(rx_events[2]),
     .frame_overflow(rx_events[3])

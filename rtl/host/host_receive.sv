@@ -15,6 +15,9 @@ module host_receive #(
   input  logic [7:0]  rx_byte,
   input  logic        rx_valid,
   input  logic        rx_error,
+  // high with an rx_byte of 0xD5 and of 0x55
+  input  logic        rx_sfd,
+  input  logic        rx_preamble,
 
   output logic        fifo_write,
   output logic [10:0] fifo_write_address,
@@ -214,7 +217,7 @@ module host_receive #(
         // starts the frame as well.
         IDLE, PREAMBLE:
           if (!rx_valid) state <= IDLE;
-          else if (rx_byte == 8'hD5) begin
+          else if (rx_sfd) begin
             state <= DATA;
             position <= '0;
             at <= 42'd1;
@@ -241,7 +244,7 @@ module host_receive #(
             overflow <= full;
             write_count <= record_count + 12'd1;
             write_address <= address_step(record_address);
-          end else if (rx_byte == 8'h55) state <= PREAMBLE;
+          end else if (rx_preamble) state <= PREAMBLE;
           else state <= DISCARD;
 
         DATA:

@@ -65,11 +65,20 @@ module host_port #(
   // middle, so the received bytes take two registers on the way. The release
   // of the receiver's reset is delayed by the same two cycles, so a frame
   // that began at the pins during the reset still reaches the receiver
-  // during it and is dropped, exactly as without the stages.
+  // during it and is dropped, exactly as without the stages. The SFD and
+  // preamble compares are made at the first stage and travel with the byte,
+  // so the receiver's state logic starts from one flag each instead of from
+  // the byte beside the pins.
   logic [1:0][9:0] rx_stage;
+  logic rx_sfd;
+  logic rx_preamble;
   logic [1:0] rx_reset_stages;
 
-  always_ff @(posedge rgmii_rxc) rx_stage <= {rx_stage[0], pin_byte, pin_valid, pin_error};
+  always_ff @(posedge rgmii_rxc) begin
+    rx_stage <= {rx_stage[0], pin_byte, pin_valid, pin_error};
+    rx_sfd <= rx_stage[0][9:2] == 8'hD5;
+    rx_preamble <= rx_stage[0][9:2] == 8'h55;
+  end
 
   always_ff @(posedge rgmii_rxc or posedge rst_eth_rx)
     if (rst_eth_rx) rx_reset_stages <= '1;
@@ -83,7 +92,7 @@ module host_port #(
     .ACTIVITY_BITS(ACTIVITY_BITS)
   ) core (
     .clk_sys, .rst_host, .clk_eth_rx(rgmii_rxc), .rst_eth_rx(rst_receiver),
-    .rx_byte, .rx_valid, .rx_error, .tx_byte, .tx_enable, .phy_reset_n,
+    .rx_byte, .rx_valid, .rx_error, .rx_sfd, .rx_preamble, .tx_byte, .tx_enable, .phy_reset_n,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_error,
     .host_wr_valid, .host_wr_ready, .host_wr_addr, .host_wr_data, .host_wr_last,
     .host_rd_valid, .host_rd_ready, .host_rd_addr, .host_rd_len,
