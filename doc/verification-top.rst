@@ -729,7 +729,7 @@ touched, and the copy is kept for a look at its ``bench.log``,
      - ``host port: EVENTS reads ..., expected 00000024 under mask 0000003f``
    * - ``P2``
      - ``tb-top-host-preamble``
-     - ``end else if (rx_byte == 8'h55) state <= PREAMBLE;`` in ``rtl/host/host_receive.sv`` tests ``rx_valid`` instead, so any first octet is taken as preamble and the SFD after it starts a frame
+     - ``end else if (rx_preamble) state <= PREAMBLE;`` in ``rtl/host/host_receive.sv`` tests ``rx_valid`` instead, so any first octet is taken as preamble and the SFD after it starts a frame
      - ``host: N unexpected replies, the first ... to 7``
 
 A row gives the plant's file, the whole line as it stands (leading blanks
