@@ -12,11 +12,9 @@ PLL settings and registers are defined in ``doc/interface.rst`` and the
 formats and rules in ``doc/specification.rst``. Where the two say more, we
 point to them rather than repeat them.
 
-The figures below come from run 18 (``make full`` on a clean clone of
-commit ``c616335``, ``runs/pnr-18-grade7.md``). Its committed seed meets
-every clock and check at grade 7 on the final RTL, but none of the three
-other seeds of the run does, so the run does not pass its own rule (README,
-known issues).
+The figures below come from run 19 (``make full`` on a clean clone of
+commit ``141ba90``, ``runs/pnr-19-grade7.md``), which closes the final RTL
+at grade 7 on the committed seed and on the three others of the run.
 
 
 Pins and banks
@@ -500,9 +498,9 @@ The cell counts are those of ``make synth`` at commit ``6d3050b``, and the
 SDRAM phy and ``STOP`` coordinates are what ``make pnr`` prints on that
 netlist. The coordinates depend only on the pins and the device.
 
-.. figure:: ../runs/img/pnr-18-grade7.png
+.. figure:: ../runs/img/pnr-19-grade7.png
 
-   Placement of run 18, seed 2. Clusters 0 to 3 are red, green, blue and
+   Placement of run 19, seed 2. Clusters 0 to 3 are red, green, blue and
    orange, the memory side purple, the host port yellow-green, the LVDS
    sides cyan and magenta, and top-level logic grey. Black rows are the
    block RAM and multiplier rows.
@@ -900,20 +898,19 @@ crossings, the SDRAM phy, the RGMII and DAC budgets and hold, packs with
 a bitstream when a clock or a check fails, and ``ALLOW_FAIL`` must never be
 set for a release. The release bitstream is that of the committed seed in
 ``flow/seed.txt`` from a passing ``make full``. Each nextpnr process uses
-one core and about 2.2 GB. Placement takes about 12 minutes, and router1
-took 83 and 44 minutes on seeds 2 and 1 of run 18 with up to eight seeds
-side by side, so ``make full`` takes about two hours. The static placer's
-strict legalisation can stall on a seed (one of eight in runs 17 and 18,
-four of eleven in run 16). There the other seeds left that step within five
+one core and about 2.2 GB. Placement takes 12 to 14 minutes, and router1
+took 12 to 31 minutes on the four seeds of run 19 and up to 105 minutes on
+a seed of run 18, with six to eight seeds side by side, so ``make full``
+takes one to two hours. The static placer's strict legalisation can stall
+on a seed (one of eight in runs 17 and 18, four of eleven in run 16). There the other seeds left that step within five
 minutes, and the stalled ones were stopped by hand after 15 to 17
 minutes, after which ``make full`` counts them as failed.
 ``make ci``, the test gate, is timed in the README.
 
 The synthesis time is that of run 16's ``make synth`` on a clean clone of
-``10701d7``, with other jobs running (run 18's took 5 min 23 s). Run 18
-built the bitstream from a clean clone of ``c616335`` with ``make full``.
-Its committed seed 2 met every clock and check, and seeds 3 to 5 each
-missed a clock.
+``10701d7``, with other jobs running (run 19's took 5 min 42 s). Run 19
+built the bitstream from a clean clone of ``141ba90`` with ``make full``,
+and the committed seed 2 and seeds 3 to 5 met every clock and check.
 Loading
 the bitstream into the configuration flash is done with the board team's
 own programmer and is not part of the project.

@@ -31,9 +31,9 @@ soon as the checks it depends on have ended, and compares the failures with
 `tests/known_misses.txt`. A listed miss
 that starts passing fails the run until it is removed from the list. The
 last line reads `checks: N passed, M failed`. On this machine a clean
-checkout of commit `19423cd` passed 53 checks of 53 in 946 s with the
-last nextpnr processes of run 18 and the release checks running beside
-it. Every later commit changes run records and documents only.
+checkout of commit `141ba90` passed 53 checks of 53 in 1,207 s with six
+nextpnr processes and a netlist bench build running beside it. Every
+later commit changes run records and documents only.
 
 | Target | What it does |
 |---|---|
@@ -73,14 +73,16 @@ the factor engine, the scheduler's walker and the grid fetch are
 registers a cycle ahead with the same value in every cycle, which `make
 retime-check` compares with the earlier RTL (runs/retime-check.md), and
 the reference host limits each symbol's peak so that none clips at the
-12-bit output. Run 18 laid out the final RTL from a clean clone of commit
-`c616335` (runs/pnr-18-grade7.md). Its committed seed 2 met every clock
-and every post-route check, with `clk_dp` at 110.44 MHz against 92.17,
-and so did seed 1, but none of seeds 3 to 5 did, so the run does not pass
-its rule and the final RTL is not signed off (known issues). Run 17 had
-signed off the RTL before the last mend, `6d3050b`
-(runs/pnr-17-grade7.md). Every commit after `c616335` changes tests, run
-records or documents only. Release 2.0 has not been tagged. The test
+12-bit output. Run 19 laid out the final RTL from a clean clone of commit
+`141ba90` and closes it at grade 7: the committed seed 2 and seeds 3 to 5
+met every clock and every post-route check (runs/pnr-19-grade7.md). Its
+RTL takes the host receiver's SFD and preamble compares a receive stage
+early, because run 18, on the RTL just before, met the rule only on the
+committed seed and missed `clk_eth_rx` on four seeds on the path through
+those compares (runs/pnr-18-grade7.md). Every commit after `141ba90`
+changes run records or documents only. Release 2.0 has not been tagged,
+because the whole cluster and the memory side each still miss their
+out-of-context target on some seeds (known issues). The test
 figures come from `.ci/run` on a clean clone with an empty `HOME` (see
 Build and test). The cases of the mends are `tb-top-enable-play`,
 `tb-top-enable-start`, `tb-top-short-frames`, `tb-top-dac-unlock`,
@@ -146,7 +148,7 @@ grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
   the bound without an underrun. A record that crosses an SDRAM row is
   counted in the new `ROW_CROSSINGS` register (`fetch-rows` in CI).
 - **Board constraints.** Six streams leave each side at 2.5 V. The symbol
-  boundaries of the two connectors are at most 3.2 ns apart on run 18's
+  boundaries of the two connectors are at most 3.2 ns apart on run 19's
   committed seed, against one sample (32.6 ns).
   The frame marker sits 1,742 bits after the launching reference edge on both sides after every start, with pulses at both ends
   of the frame-sync window that `doc/interface.rst` now fixes for the tester
@@ -154,23 +156,34 @@ grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
   delays with both `CLKDIVF` parities forced. A reference loss mutes the
   outputs, and playout relocks and realigns at the next frame sync with no
   host action (`tb-top-resets`, `tb-top-refloss`, `tb-top-host-refloss`).
+- **Closure at grade 7.** Run 19 (runs/pnr-19-grade7.md) met every clock
+  and every post-route check on the committed seed 2: `clk_dp` 109.34 MHz
+  against 92.17, `clk_sys` 133.33 and `clk_eth_rx` 153.87 against 125,
+  `clk_ctl` 125.85 against 62.5 and `clk_out` 202.31 and 215.05 against
+  138.27. Seeds 3, 4 and 5 met everything as well, with `clk_eth_rx` at
+  135.63 MHz or more. Every clock-domain pair is inside its bound on the
+  routed delays (22 pairs) and the bitstream packs. The worst `clk_dp`
+  path of every seed runs from the left side's frame-sync event into its
+  start-up logic.
 - **Interface budgets at both grades.** SDRAM phy, RGMII, DAC connectors and
   the frame-sync capture, each in a harness at both grades in CI and after
-  every whole-design run. On run 18's committed seed every post-route check
+  every whole-design run. On run 19's committed seed every post-route check
   passed: the SDRAM read capture at 0.75 ns leaves 0.142 ns of setup and
   0.223 ns of hold, RGMII 0.464 and 0.202 ns receive and 0.123 ns transmit,
   DAC pairs 0.238 and 0.146 ns, the frame-sync capture 0.908 ns of setup
-  and 0.579 ns of hold, and hold 0.002 ns after 0.2 ns of assumed tree
-  skew (`clk_sys`, a grid fetch flip-flop into a staging block RAM). Assumed figures are marked in
+  and 0.579 ns of hold, and hold 0.130 ns after 0.2 ns of assumed tree
+  skew. Assumed figures are marked in
   doc/spec/host-port.rst, doc/spec/output.rst, doc/spec/memory.rst and
   doc/spec/clocking.rst.
 - **Verification outside CI.** On the final RTL the benches cover
-  97.54% of the RTL's lines, the host port counted from the cases that
+  97.54% of the RTL's lines (4,318 of 4,427), the host port counted from the cases that
   drive its pins, `make netlist-smoke` passes `tb-top-mix` on the netlist
   of `make synth`, and the four full-load mixes, the reference losses and
-  the upload case pass with the same grid waits as before, and `make
-  netlist-host` passes `tb-top-host` on the netlist with the real host
-  port (runs/release-checks.md, commit `c616335`).
+  the upload case pass with the same grid waits as before
+  (runs/release-checks.md, commits `c616335` and `141ba90`). `make
+  netlist-host` passed `tb-top-host` on the netlist of `c616335`, before
+  the receiver change; its run on the netlist of `141ba90` had not
+  finished when this was written.
   `make top-case-plants` shows the two checks of the new cases that pass on
   the unmended design failing on a planted fault (runs/top-case-plants.md). `tb-top-xcheck` shows no unknown control output
   after reset in a four-state Icarus run. Both Murphi models of the host
@@ -180,43 +193,33 @@ grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
 - **Hand-off.** `doc/handoff.rst` gives the speed grade, the pin and bank
   plan, the clock and reset plan with the PLL settings and phases, the
   floorplan, and the start-up register sequence, with the routed figures
-  of run 18 at grade 7.
+  of run 19 at grade 7.
 
 ### Open
 
-- **Closure at grade 7 on the final RTL.** Run 18 (runs/pnr-18-grade7.md)
-  met every clock and every post-route check on the committed seed 2:
-  `clk_dp` 110.44 MHz against 92.17, `clk_sys` 139.92 and `clk_eth_rx`
-  128.07 against 125, `clk_ctl` 117.15 against 62.5 and `clk_out` 213.81
-  and 194.29 against 138.27, with every clock-domain pair inside its bound
-  (22 pairs) and the bitstream packed. Seed 1 met everything as well, but
-  seeds 4 and 5 missed `clk_eth_rx` and seed 3 missed `clk_dp`, so the run
-  fails its rule of the committed seed and one of the three others (known
-  issues). Run 17 met that rule on the RTL before the last mend.
-- Release 2.0 is not tagged: the final RTL is not signed off, the whole
-  cluster misses its out-of-context target on seeds 3 and 4 and the memory
-  side on seed 2 (known issues).
+- Release 2.0 is not tagged: the whole cluster misses its out-of-context
+  target on seeds 3 and 4 and the memory side on seed 2 (known issues).
 - The per-stream Doppler offset is not started.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Seeds of run 18 that missed | the run's rule needs the committed seed and one of seeds 3 to 5, and none of the three met every clock (runs/pnr-18-grade7.md). Seeds 4, 5, 6 and 8 missed `clk_eth_rx` (113.66, 124.10, 121.45 and 117.07 MHz) on the receive path of runs 14 to 16: from the host port's second receive stage beside the RGMII pins through the receiver's state logic into its FIFO write address enable, four LUTs and 6.8 to 7.5 ns of routing. The known remedy is the receive FIFO beside the pins with a register stage towards `clk_sys` (runs/pnr-14-grade7.md), a change of the host port that has not been made. Seed 3 missed `clk_dp` at 81.14 MHz on `rst_dp` into the reset of the left side's falling-edge `parity_probe`, 5.35 ns of routing in a half period; a copy of `rst_dp` near each side would shorten it. Seed 6 also missed `clk_sys` at 123.11 MHz on the host write path into host access's `fill_slot` and the controller's `host_write_done`, as seed 7 of run 17 did at 124.07 MHz. Seed 7 stalled in placement |
+| Seeds that missed | every seed of run 19's rule met every clock; seeds 1 and 6, outside the rule, were still routing when the record was written (runs/pnr-19-grade7.md). Run 18, on the RTL before the receiver's compares moved, missed on five of its seven finished seeds (runs/pnr-18-grade7.md): `clk_eth_rx` on seeds 4, 5, 6 and 8, down to 113.66 MHz, on the path that the move shortens, `clk_dp` at 81.14 MHz on seed 3 on `rst_dp` into the reset of the left side's falling-edge `parity_probe` (5.35 ns of routing in a half period), and `clk_sys` at 123.11 MHz on seed 6 on the host write path into host access's `fill_slot` and the controller's `host_write_done`, as on seed 7 of run 17. Nothing in the design keeps the last two from coming back on another netlist. A copy of `rst_dp` near each side would shorten the first, and the receive FIFO beside the RGMII pins with a register stage towards `clk_sys` remains the fuller remedy for `clk_eth_rx` (runs/pnr-14-grade7.md) |
 | Placer stalls | the static placer's strict legalisation stalled on seed 7 of run 18, seed 4 of run 17, on seeds 1 and 3 of the netlist that run 17 first placed and on seeds 2, 6, 7 and 8 of run 16, as on one seed each of runs 13 and 15. Those seeds were stopped after 15 to 17 minutes in it, while the others left it within five. Seed 1, the committed seed until then, was one of them, so the committed seed is now 2. `make full` waits for every seed, so a stalled seed has to be stopped by hand, and it then counts as failed. Region constraints are a likely cause, since the ring-port and copy cells are confined to their quadrants and the SDRAM phy registers stalled the legaliser in the same way before they got fixed sites (`flow/place_sdram_phy.py`), but this was not shown |
 | Whole cluster out of context, seeds 3 and 4 | on the final RTL the cluster meets 123 MHz on seeds 1 and 2 (127.16 and 131.73 MHz) but reaches 121.37 MHz on seed 3 and 110.99 MHz on seed 4, on paths that the retiming does not touch: the front's ring loader from the overlap check's load into `pass_entry`, and the stream buffers' write side from `in_stream` into `write_last`, each with 6.5 to 6.7 ns of routing (runs/unit-ooc-retimed.md). The RTL before the retiming, `ec904e0`, reaches 126.15 and 126.29 MHz on seeds 3 and 4, and the first full retiming, `9dcd51d`, reached 125.08 and 131.18 MHz |
 | Two playlist bases before a swap | `swap_pending` drops for one `clk_sys` cycle between the two swaps, so a status snapshot can show it clear for about 0.1 us while the later base still waits (doc/interface.rst). No test writes two bases before the first swap |
 | Settings take point | a set that reaches the datapath in the last 1,024 samples of a frame is taken a frame later, and a take while stopped within 2.77 us of the start moves the start to the next pulse, because the rotation factors of the primed symbols are worked out again (doc/interface.rst). The bound of 701 samples between a factor job and its symbol is asserted in `tb-cluster` only, and no case commits within 33 us of a boundary |
 | Memory reset | the reset waits for the host write buffer to drain and has no time-out, so a hung SDRAM controller would hold the reset and the datapath restart. A system PLL loss of lock resets at once and can lose up to 512 acknowledged bytes, with a new host session |
 | DAC unlock | a lock loss is recorded 0.8 us late, after the reference has been seen good for 48 `clk_ctl` cycles. A reference that leaves its band and makes the PLL lose lock before the 1 ms measurement ends is recorded as `dac_unlock` as well as `reference_out_of_band` |
-| CI time | the last `.ci/run` took 946 s (16 minutes) on a clean clone of `19423cd`, inside the twenty minutes that CI aims at. Earlier runs on another machine took 1,971 s (33 minutes) on `e939b0e` with four nextpnr processes beside it and 1,769 s (29 minutes) on `1e8425b` with the machine otherwise idle, so the time varies by a factor of two between machines and loads. The longest checks are `tb-top-early-pulse`, `tb-top-late-pulse` and `tb-top-latency`, 450 to 487 s each in the last run, because they wait a whole frame for each trial and each start |
+| CI time | the last `.ci/run` took 1,207 s (20 minutes) on a clean clone of `141ba90` with six nextpnr processes and a netlist bench build beside it, and 946 s on `19423cd` with two, against the twenty minutes that CI aims at. Earlier runs on another machine took 1,971 s (33 minutes) on `e939b0e` with four nextpnr processes beside it and 1,769 s (29 minutes) on `1e8425b` with the machine otherwise idle, so the time varies by a factor of two between machines and loads. The longest checks are `tb-top-early-pulse`, `tb-top-late-pulse` and `tb-top-latency`, 450 to 487 s each on `19423cd`, because they wait a whole frame for each trial and each start |
 | New top-level cases | `tb-top-late-pulse` tries pulses one, two and three periods late, but on the unmended design only the two-period trial loses the missing pulse with seed 1, because the loss depends on where the status handshake is when the slip restarts the datapath (runs/top-case-plants.md). In `tb-top-early-pulse` only the one-period trial can see frame timing judge the grid that a slip abandons, because the two- and three-period pulses restart the datapath before their due point. That trial is placed at a `clk_ctl` phase where the restart comes after the due point's missing pulse would reach the status crossing, and fails if the restart came sooner. The design without that gate fails the trial with seeds 1, 2 and 3. The placement needs clocks without drift, so the case runs with fixed offsets. `tb-top-host-memory-reset` loses writes on the unmended design only in the rounds with the reset queued behind the last write |
 | Parked streams | a park reaches the clusters 2 to 4 us after the table read, a settle time estimated from the ring loader's head pass and not measured. A stream listed again during priming, a retire followed by a rejoin at the next swap, and a late join are not tested |
 | Short frames | a stream with short frames takes a new playlist up to two frames before the others, at a slot that may be inside its frame. Its `GRID_WAIT_WORST` can read high, because its ring never fills |
 | Doppler offset | not started; it follows release 2.0 |
 | Memory side out of context | `memory_core` reaches 169.5 and 157.2 MHz on seeds 1 and 2 at grade 7 with the retimed grid fetch (163.3 and 166.2 before), against the 166 MHz that leaves a unit a third above `clk_sys`. Seed 2's worst path runs from the fetch's `q_record_start` into the row-crossing sum `row_cross`, 4.28 ns of its 6.36 ns in routing (runs/unit-ooc-retimed.md). The controller with host access alone reaches 171.4 and 177.9 MHz and the fetch alone 174.4 and 174.6. Three earlier attempts are in runs/memory-ooc.md: the SDRAM command decided a cycle ahead, the block RAM reads taken from the DP16KD output register, and the fetch's selects registered ahead |
-| Congestion in the middle of the die | router2's heat map of the grade-7 design puts the worst 8 by 8 blocks in the middle, at x 64 to 79, y 40 to 55, over the grid rings of clusters 2 and 3 and the memory side's outputs (runs/pnr-13-grade7.md). router1 took 2,158 to 6,296 s on the seeds of run 18 that finished |
-| Hold | `flow/hold_report.py` checks hold after routing because nextpnr-ecp5 does not. Pips without a timing figure count as zero delay, the global tree skew is an assumed 0.2 ns, and the least slack of run 18 is 0.002 ns on `clk_sys` on seeds 2, 3 and 8 after that allowance (on the committed seed a grid fetch flip-flop into a staging DP16KD data input), 0.130 ns on seeds 1, 4 and 5, and 0.130 ns on `clk_dp` |
+| Congestion in the middle of the die | router2's heat map of the grade-7 design puts the worst 8 by 8 blocks in the middle, at x 64 to 79, y 40 to 55, over the grid rings of clusters 2 and 3 and the memory side's outputs (runs/pnr-13-grade7.md). router1 took 727 to 1,853 s on the four seeds of run 19 and 2,158 to 6,296 s on those of run 18 that finished |
+| Hold | `flow/hold_report.py` checks hold after routing because nextpnr-ecp5 does not. Pips without a timing figure count as zero delay, the global tree skew is an assumed 0.2 ns, and the least slack of run 19 after that allowance is 0.130 ns on the committed seed, 0.074 ns on seed 3 and 0.002 ns on seed 5, both on `clk_dp` (on seed 5 an IFFT feedback flip-flop into its delay line's DP16KD data input). Run 18's committed seed had 0.002 ns on `clk_sys`, a grid fetch flip-flop into a staging DP16KD data input |
 | Assumed interface figures | PLL phase error (including the DAC PLL's input-to-output phase with internal feedback at the frame-sync capture, 0.5 ns either way), clock-tree skew, DELAYG tap spread (RGMII), the ODDRX2F skew at grade 7, package and board skews (DAC, frame sync), the ECLKSYNCB, CLKDIVF, bridge, DCCA and STOP figures of the edge-clock crossings, and the edge clock's own grade-7 limit (the gearing cell's pulse width is applied to the whole path) are assumed, each with the margin that covers it in its document. The 40/60 split of an odd PLL divider is the bench model's, not a device figure, and no output uses an odd divider since release 2.0 |
 | Unit sizes against the customer's estimates | IFFT engine 6,671 LUT4 against 6,500, cluster front 1,196 against 1,000, scheduler 1,177 against 600, playout stage 2,128 against 1,800, memory side 6,343 against 3,500, host port 3,771 against 3,000 (`unit-growth-check` on `6d3050b`), and 3 EBRs more per cluster than planned (window table, suffix store, descriptor store). Every unit is within a tenth of release 1.0, but the scheduler's flip-flops sit at that limit, the playout stage's LUT4 12 cells under it and the IFFT engine's flip-flops 26 under it |
 | Bench limits | in `tb-top-resets` bits in the period cut short by a clock stop are not compared, and the ready check knows only the two initialization waits (doc/verification-top.rst). The bench's system PLL model can cut a clock period short when it locks; the SDRAM model judges the clock only while CKE is high. The two-clock block RAM's behavioural model cannot flag a read that meets a write across the two clocks. The grid wait carried from one grid to the next is exercised only during priming, before the statistics are cleared, and no committed check covers it. No top-level case reads `ROW_CROSSINGS`; `fetch-rows` covers it at the memory side |

@@ -107,4 +107,6 @@ The run does not sign the design off. The committed seed's bitstream
 meets every clock, but the rule asks for one more of seeds 3 to 5. The
 receive path needs the remedy above, which changes the host port, and the
 reset to the side's falling-edge probe needs a copy of `rst_dp` near each
-side. Neither was made in this run.
+side. Neither was made in this run. Run 19 (runs/pnr-19-grade7.md) took a
+smaller step against the receive path, the receiver's byte compares moved
+a stage ahead, and passed on every seed of the rule.

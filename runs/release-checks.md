@@ -123,3 +123,18 @@ the host port changed.
 The figures are those of the retimed design, since the new term only acts
 after a slip, which none of these cases makes. `netlist-host` finished
 this time, so its last pass is now on the final netlist.
+
+## Repeated after the receiver change, commit 141ba90
+
+`141ba90` moves the host receiver's SFD and preamble compares a receive
+stage early, for run 19. The checks whose benches contain the host
+port's RTL ran again on clean clones of it, beside run 19's seeds. The
+full-load mixes, `tb-top-refloss` and `netlist-smoke` drive the design
+through the host port's model, which replaces that RTL, so their results
+on `c616335` above stand for `141ba90` as well and were not run again.
+
+| Command | Result | Wall time |
+|---|---|---|
+| `make coverage COVERAGE_JOBS=3` | 97.54% of the RTL's lines (4,318 of 4,427), top-level cases alone 97.38%, every bench 97.61% | 39 min 6 s |
+| `make tb-top-host-upload` | 11,900,808 passed, 0 failed | 9 min 47 s |
+| `make top-case-plants` | both plants caught, P2 on its line as it now reads (`end else if (rx_preamble) state <= PREAMBLE;`) | 6 min 25 s |
