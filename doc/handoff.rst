@@ -14,7 +14,8 @@ point to them rather than repeat them.
 
 The figures below come from run 19 (``make full`` on a clean clone of
 commit ``141ba90``, ``runs/pnr-19-grade7.md``), which closes the final RTL
-at grade 7 on the committed seed and on the three others of the run.
+at grade 7 on the committed seed, on the three others of the run and on
+two more seeds.
 
 
 Pins and banks
@@ -899,7 +900,7 @@ a bitstream when a clock or a check fails, and ``ALLOW_FAIL`` must never be
 set for a release. The release bitstream is that of the committed seed in
 ``flow/seed.txt`` from a passing ``make full``. Each nextpnr process uses
 one core and about 2.2 GB. Placement takes 12 to 14 minutes, and router1
-took 12 to 31 minutes on the four seeds of run 19 and up to 105 minutes on
+took 12 to 55 minutes on the six seeds of run 19 and up to 105 minutes on
 a seed of run 18, with six to eight seeds side by side, so ``make full``
 takes one to two hours. The static placer's strict legalisation can stall
 on a seed (one of eight in runs 17 and 18, four of eleven in run 16). There the other seeds left that step within five

@@ -160,10 +160,10 @@ grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
   and every post-route check on the committed seed 2: `clk_dp` 109.34 MHz
   against 92.17, `clk_sys` 133.33 and `clk_eth_rx` 153.87 against 125,
   `clk_ctl` 125.85 against 62.5 and `clk_out` 202.31 and 215.05 against
-  138.27. Seeds 3, 4 and 5 met everything as well, with `clk_eth_rx` at
-  135.63 MHz or more. Every clock-domain pair is inside its bound on the
+  138.27. Seeds 3, 4 and 5 met everything as well, and so did seeds 1
+  and 6 outside the rule, with `clk_eth_rx` at 135.63 MHz or more. Every clock-domain pair is inside its bound on the
   routed delays (22 pairs) and the bitstream packs. The worst `clk_dp`
-  path of every seed runs from the left side's frame-sync event into its
+  path of seeds 2 to 5 runs from the left side's frame-sync event into its
   start-up logic.
 - **Interface budgets at both grades.** SDRAM phy, RGMII, DAC connectors and
   the frame-sync capture, each in a harness at both grades in CI and after
@@ -205,7 +205,7 @@ grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
 
 | Item | Reason |
 |---|---|
-| Seeds that missed | every seed of run 19's rule met every clock; seeds 1 and 6, outside the rule, were still routing when the record was written (runs/pnr-19-grade7.md). Run 18, on the RTL before the receiver's compares moved, missed on five of its seven finished seeds (runs/pnr-18-grade7.md): `clk_eth_rx` on seeds 4, 5, 6 and 8, down to 113.66 MHz, on the path that the move shortens, `clk_dp` at 81.14 MHz on seed 3 on `rst_dp` into the reset of the left side's falling-edge `parity_probe` (5.35 ns of routing in a half period), and `clk_sys` at 123.11 MHz on seed 6 on the host write path into host access's `fill_slot` and the controller's `host_write_done`, as on seed 7 of run 17. Nothing in the design keeps the last two from coming back on another netlist. A copy of `rst_dp` near each side would shorten the first, and the receive FIFO beside the RGMII pins with a register stage towards `clk_sys` remains the fuller remedy for `clk_eth_rx` (runs/pnr-14-grade7.md) |
+| Seeds that missed | every seed of run 19 met every clock, the four of its rule and seeds 1 and 6 (runs/pnr-19-grade7.md). Run 18, on the RTL before the receiver's compares moved, missed on five of its seven finished seeds (runs/pnr-18-grade7.md): `clk_eth_rx` on seeds 4, 5, 6 and 8, down to 113.66 MHz, on the path that the move shortens, `clk_dp` at 81.14 MHz on seed 3 on `rst_dp` into the reset of the left side's falling-edge `parity_probe` (5.35 ns of routing in a half period), and `clk_sys` at 123.11 MHz on seed 6 on the host write path into host access's `fill_slot` and the controller's `host_write_done`, as on seed 7 of run 17. Nothing in the design keeps the last two from coming back on another netlist. A copy of `rst_dp` near each side would shorten the first, and the receive FIFO beside the RGMII pins with a register stage towards `clk_sys` remains the fuller remedy for `clk_eth_rx` (runs/pnr-14-grade7.md) |
 | Placer stalls | the static placer's strict legalisation stalled on seed 7 of run 18, seed 4 of run 17, on seeds 1 and 3 of the netlist that run 17 first placed and on seeds 2, 6, 7 and 8 of run 16, as on one seed each of runs 13 and 15. Those seeds were stopped after 15 to 17 minutes in it, while the others left it within five. Seed 1, the committed seed until then, was one of them, so the committed seed is now 2. `make full` waits for every seed, so a stalled seed has to be stopped by hand, and it then counts as failed. Region constraints are a likely cause, since the ring-port and copy cells are confined to their quadrants and the SDRAM phy registers stalled the legaliser in the same way before they got fixed sites (`flow/place_sdram_phy.py`), but this was not shown |
 | Whole cluster out of context, seeds 3 and 4 | on the final RTL the cluster meets 123 MHz on seeds 1 and 2 (127.16 and 131.73 MHz) but reaches 121.37 MHz on seed 3 and 110.99 MHz on seed 4, on paths that the retiming does not touch: the front's ring loader from the overlap check's load into `pass_entry`, and the stream buffers' write side from `in_stream` into `write_last`, each with 6.5 to 6.7 ns of routing (runs/unit-ooc-retimed.md). The RTL before the retiming, `ec904e0`, reaches 126.15 and 126.29 MHz on seeds 3 and 4, and the first full retiming, `9dcd51d`, reached 125.08 and 131.18 MHz |
 | Two playlist bases before a swap | `swap_pending` drops for one `clk_sys` cycle between the two swaps, so a status snapshot can show it clear for about 0.1 us while the later base still waits (doc/interface.rst). No test writes two bases before the first swap |
@@ -218,8 +218,8 @@ grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
 | Short frames | a stream with short frames takes a new playlist up to two frames before the others, at a slot that may be inside its frame. Its `GRID_WAIT_WORST` can read high, because its ring never fills |
 | Doppler offset | not started; it follows release 2.0 |
 | Memory side out of context | `memory_core` reaches 169.5 and 157.2 MHz on seeds 1 and 2 at grade 7 with the retimed grid fetch (163.3 and 166.2 before), against the 166 MHz that leaves a unit a third above `clk_sys`. Seed 2's worst path runs from the fetch's `q_record_start` into the row-crossing sum `row_cross`, 4.28 ns of its 6.36 ns in routing (runs/unit-ooc-retimed.md). The controller with host access alone reaches 171.4 and 177.9 MHz and the fetch alone 174.4 and 174.6. Three earlier attempts are in runs/memory-ooc.md: the SDRAM command decided a cycle ahead, the block RAM reads taken from the DP16KD output register, and the fetch's selects registered ahead |
-| Congestion in the middle of the die | router2's heat map of the grade-7 design puts the worst 8 by 8 blocks in the middle, at x 64 to 79, y 40 to 55, over the grid rings of clusters 2 and 3 and the memory side's outputs (runs/pnr-13-grade7.md). router1 took 727 to 1,853 s on the four seeds of run 19 and 2,158 to 6,296 s on those of run 18 that finished |
-| Hold | `flow/hold_report.py` checks hold after routing because nextpnr-ecp5 does not. Pips without a timing figure count as zero delay, the global tree skew is an assumed 0.2 ns, and the least slack of run 19 after that allowance is 0.130 ns on the committed seed, 0.074 ns on seed 3 and 0.002 ns on seed 5, both on `clk_dp` (on seed 5 an IFFT feedback flip-flop into its delay line's DP16KD data input). Run 18's committed seed had 0.002 ns on `clk_sys`, a grid fetch flip-flop into a staging DP16KD data input |
+| Congestion in the middle of the die | router2's heat map of the grade-7 design puts the worst 8 by 8 blocks in the middle, at x 64 to 79, y 40 to 55, over the grid rings of clusters 2 and 3 and the memory side's outputs (runs/pnr-13-grade7.md). router1 took 727 to 3,279 s on the six seeds of run 19 and 2,158 to 6,296 s on those of run 18 that finished |
+| Hold | `flow/hold_report.py` checks hold after routing because nextpnr-ecp5 does not. Pips without a timing figure count as zero delay, the global tree skew is an assumed 0.2 ns, and the least slack of run 19 after that allowance is 0.130 ns on the committed seed, 0.074 ns on seed 3 (`clk_dp`) and 0.002 ns on seeds 1, 5 and 6 (on seed 5 on `clk_dp`, an IFFT feedback flip-flop into its delay line's DP16KD data input, on seeds 1 and 6 on `clk_sys`). Run 18's committed seed had 0.002 ns on `clk_sys`, a grid fetch flip-flop into a staging DP16KD data input |
 | Assumed interface figures | PLL phase error (including the DAC PLL's input-to-output phase with internal feedback at the frame-sync capture, 0.5 ns either way), clock-tree skew, DELAYG tap spread (RGMII), the ODDRX2F skew at grade 7, package and board skews (DAC, frame sync), the ECLKSYNCB, CLKDIVF, bridge, DCCA and STOP figures of the edge-clock crossings, and the edge clock's own grade-7 limit (the gearing cell's pulse width is applied to the whole path) are assumed, each with the margin that covers it in its document. The 40/60 split of an odd PLL divider is the bench model's, not a device figure, and no output uses an odd divider since release 2.0 |
 | Unit sizes against the customer's estimates | IFFT engine 6,671 LUT4 against 6,500, cluster front 1,196 against 1,000, scheduler 1,177 against 600, playout stage 2,128 against 1,800, memory side 6,343 against 3,500, host port 3,771 against 3,000 (`unit-growth-check` on `6d3050b`), and 3 EBRs more per cluster than planned (window table, suffix store, descriptor store). Every unit is within a tenth of release 1.0, but the scheduler's flip-flops sit at that limit, the playout stage's LUT4 12 cells under it and the IFFT engine's flip-flops 26 under it |
 | Bench limits | in `tb-top-resets` bits in the period cut short by a clock stop are not compared, and the ready check knows only the two initialization waits (doc/verification-top.rst). The bench's system PLL model can cut a clock period short when it locks; the SDRAM model judges the clock only while CKE is high. The two-clock block RAM's behavioural model cannot flag a read that meets a write across the two clocks. The grid wait carried from one grid to the next is exercised only during priming, before the statistics are cleared, and no committed check covers it. No top-level case reads `ROW_CROSSINGS`; `fetch-rows` covers it at the memory side |

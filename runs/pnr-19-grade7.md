@@ -15,19 +15,20 @@ with `scripts/run_pnr.sh 7 SEED` on the same netlist.
 ## Result
 
 Every seed of the rule met every clock and every post-route check, so
-the run passes and signs off the final RTL at grade 7:
+the run passes and signs off the final RTL at grade 7. Seeds 1 and 6,
+outside the rule, passed as well:
 
 ```
 committed seed 2: pass, other seeds passing: 3 of 3
 ```
 
-| Clock | Target (MHz) | Seed 2 (committed) | Seed 3 | Seed 4 | Seed 5 | Run 18, seed 2 |
-|---|---|---|---|---|---|---|
-| `clk_dp` | 92.17 | 109.34 | 106.75 | 99.58 | 103.73 | 110.44 |
-| `clk_sys` | 125.00 | 133.33 | 137.72 | 138.66 | 129.77 | 139.92 |
-| `clk_eth_rx` | 125.00 | 153.87 | 152.09 | 135.63 | 152.44 | 128.07 |
-| `clk_ctl` | 62.50 | 125.85 | 124.12 | 132.08 | 119.60 | 117.15 |
-| `clk_out` left, right | 138.27 | 202.31, 215.05 | 213.77, 218.77 | 216.59, 206.36 | 203.13, 204.08 | 213.81, 194.29 |
+| Clock | Target (MHz) | Seed 2 (committed) | Seed 3 | Seed 4 | Seed 5 | Seed 1 | Seed 6 | Run 18, seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| `clk_dp` | 92.17 | 109.34 | 106.75 | 99.58 | 103.73 | 108.96 | 112.03 | 110.44 |
+| `clk_sys` | 125.00 | 133.33 | 137.72 | 138.66 | 129.77 | 140.00 | 132.91 | 139.92 |
+| `clk_eth_rx` | 125.00 | 153.87 | 152.09 | 135.63 | 152.44 | 148.15 | 141.80 | 128.07 |
+| `clk_ctl` | 62.50 | 125.85 | 124.12 | 132.08 | 119.60 | 128.45 | 126.25 | 117.15 |
+| `clk_out` left, right | 138.27 | 202.31, 215.05 | 213.77, 218.77 | 216.59, 206.36 | 203.13, 204.08 | 201.61, 234.85 | 202.31, 205.63 | 213.81, 194.29 |
 
 ```
 Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 153.87 MHz (PASS at 125.00 MHz)
@@ -37,13 +38,13 @@ Info: Max frequency for clock                 '$glbnet$clk_sys': 133.33 MHz (PAS
 22 clock-domain pairs, 0 outside their bound or unlisted
 ```
 
-`clk_eth_rx` now has 7.8% to 18.8% of its period in hand on the four
+`clk_eth_rx` now has 7.8% to 18.8% of its period in hand on the six
 seeds, where run 18 missed by up to 10%. Its worst path no longer
 starts beside the pins: on seed 4 it runs inside the receiver from its
 copy of `rx_valid` to the frame position's enable, 7.37 ns with 6.29 ns of
 routing, and on seed 2 from the frame position.
 
-On seeds 2 to 5 `post_route_failures.txt` reads "none" and the crossing
+On all six seeds `post_route_failures.txt` reads "none" and the crossing
 report reads "22 clock-domain pairs, 0 outside their bound or unlisted".
 The post-route figures of the committed seed:
 
@@ -57,14 +58,15 @@ The post-route figures of the committed seed:
 | Frame-sync capture | setup 0.908 ns, hold 0.579 ns |
 | Hold, least slack after 0.2 ns assumed tree skew | 0.130 ns on every domain but the reference's (0.366 ns) |
 
-Hold is least on seed 5, 0.002 ns on `clk_dp` (an IFFT feedback
-flip-flop into its delay line's DP16KD data input), and 0.074 ns on seed 3,
-also on `clk_dp`.
+Hold is least on seeds 1, 5 and 6, 0.002 ns (on seed 5 on `clk_dp`, an
+IFFT feedback flip-flop into its delay line's DP16KD data input, on seeds
+1 and 6 on `clk_sys`), and 0.074 ns on seed 3, on `clk_dp`.
 
 The design uses 62,036 of 83,640 LUT cells, 60,026 flip-flops, 166 DP16KD
 and 104 MULT18X18D. Synthesis took 5 min 42 s. Placement of seed 2 took
 821 s and router1 1,787 s (seed 3: 703 s and 1,204 s, seed 4: 836 s and
-727 s, seed 5: 744 s and 1,853 s), with six nextpnr processes, the netlist
+727 s, seed 5: 744 s and 1,853 s, seeds 1 and 6: 3,216 and 3,279 s of
+router1), with six nextpnr processes, the netlist
 bench with the real host port and the release checks running beside them.
 The placement of seed 2 is in `runs/img/pnr-19-grade7.png`.
 
@@ -75,7 +77,4 @@ frame-sync event register into its start-up logic (`sync_slip` into
 `divider_reset`), 9.15 ns with 7.65 ns of routing on the committed seed
 and 10.04 ns on seed 4, the path that run 17's committed seed had too.
 
-## Unfinished seeds
-
-Seeds 1 and 6 ran outside the rule and were still in router1 when this
-record was written.
+No seed stalled in placement.
