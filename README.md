@@ -181,9 +181,8 @@ grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
   of `make synth`, and the four full-load mixes, the reference losses and
   the upload case pass with the same grid waits as before
   (runs/release-checks.md, commits `c616335` and `141ba90`). `make
-  netlist-host` passed `tb-top-host` on the netlist of `c616335`, before
-  the receiver change; its run on the netlist of `141ba90` had not
-  finished when this was written.
+  netlist-host` passes `tb-top-host` on run 19's netlist with the real
+  host port.
   `make top-case-plants` shows the two checks of the new cases that pass on
   the unmended design failing on a planted fault (runs/top-case-plants.md). `tb-top-xcheck` shows no unknown control output
   after reset in a four-state Icarus run. Both Murphi models of the host

@@ -138,3 +138,4 @@ on `c616335` above stand for `141ba90` as well and were not run again.
 | `make coverage COVERAGE_JOBS=3` | 97.54% of the RTL's lines (4,318 of 4,427), top-level cases alone 97.38%, every bench 97.61% | 39 min 6 s |
 | `make tb-top-host-upload` | 11,900,808 passed, 0 failed | 9 min 47 s |
 | `make top-case-plants` | both plants caught, P2 on its line as it now reads (`end else if (rx_preamble) state <= PREAMBLE;`) | 6 min 25 s |
+| `make netlist-host` | `tb-top-host` on run 19's netlist with the real host port: 765,986 passed, 0 failed (RTL 766,330), both sides matching the RTL run | 73 min 21 s |
