@@ -295,6 +295,10 @@ run side by side.
      - ``one-block``, 20,480
      - one-block symbols between full-load ones
      - yes
+   * - ``tb-top-launch-backlog``
+     - ``launch-backlog``, 20,480
+     - every half subframe opens with 2,560 words of 512- and 1,024-point symbols (2,756 samples), drawn so that the three streams of a cluster differ, followed by five 2,048-point and three 512-point symbols. Priming stops each stream ahead of its first 2,048-point head, and the launch credits the words of the first ``LEAD`` (701) samples at once, so all three heads of a cluster are admissible at the launch and due at sample 2,756. No host traffic follows the start. Every stream must match the model, with every ``STREAM_STATUS``, ``EVENTS`` and ``OUTPUT_EVENTS`` clear
+     - yes
    * - ``tb-top-latency``
      - ``cluster-mix``, 4,096
      - first start from a tester running since power-up, then 5 reference losses, 10 datapath restarts and 5 replay restarts at random times, each compared for 2,048 periods, with one frame-marker position throughout
@@ -365,6 +369,18 @@ that has to be reproduced is rerun with the same seed. For a closer look
 at a mismatch, the bench binary takes ``+dump_periods=N`` and then writes
 the first ``N`` received periods of every run, as I and Q per stream, to
 ``received_left.txt`` and ``received_right.txt`` in the case directory.
+
+``tb-top-launch-backlog`` simulates 5.0 ms, of which 4.3 ms come before
+the start, and took 54 s of wall time, vectors included, on an otherwise
+idle machine. It asks the engine for three 2,048-point symbols at once.
+The third one enters 4,096 cycles after the launch and has its last word
+written about 4,096 + 2,102 + 2,048 + 45 = 8,291 cycles after it, while it
+is due at cycle 8,268. On the RTL of commit ``eb94f12`` the case fails
+that way. Streams 2, 5, 8 and 11, the last of each cluster, differ from
+the model from sample 2,756 on (2,316 to 2,318 samples each, the symbol
+played as zeros and the window of the next one) and read ``STREAM_STATUS``
+0x40, which also sets ``status_fault``. ``EVENTS`` and ``OUTPUT_EVENTS``
+stay clear.
 
 ``tb-top-dac-unlock`` simulates 10.5 ms, and ``tb-top-late-pulse`` and
 ``tb-top-early-pulse`` 35 ms each, of which three whole frames are spent

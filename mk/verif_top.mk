@@ -25,11 +25,11 @@ TOP_TB_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 4 \
 
 .PHONY: tb-top tb-top-binary tb-top-mix tb-top-numerology tb-top-dmrs tb-top-oneblock \
   tb-top-latency tb-top-swap tb-top-framesync tb-top-resets tb-top-fullload tb-top-refloss \
-  tb-top-xcheck tb-top-dac-unlock tb-top-late-pulse tb-top-early-pulse
+  tb-top-xcheck tb-top-dac-unlock tb-top-late-pulse tb-top-early-pulse tb-top-launch-backlog
 
 tb-top: tb-top-mix tb-top-numerology tb-top-dmrs tb-top-oneblock tb-top-latency tb-top-swap \
   tb-top-framesync tb-top-resets tb-top-xcheck tb-top-dac-unlock tb-top-late-pulse \
-  tb-top-early-pulse
+  tb-top-early-pulse tb-top-launch-backlog
 
 # One build serves every case. Cases run side by side in CI, so the build
 # runs under a lock and the sub-make checks the binary's age only once it
@@ -97,6 +97,11 @@ tb-top-oneblock:
 	$(call top_case,tb-top-oneblock,$(TOP_TB_MODEL) $(TOP_TB_DIR)/tb-top-oneblock \
 	  --seed $(TOP_TB_SEED) --scenario one-block --samples $(TOP_TB_SHORT),play.txt,\
 	  +ref_ppm=-60 +ref_drift=25 +osc_ppm=20,$(TOP_TB_TIMEOUT))
+
+tb-top-launch-backlog:
+	$(call top_case,tb-top-launch-backlog,$(TOP_TB_MODEL) $(TOP_TB_DIR)/tb-top-launch-backlog \
+	  --seed $(TOP_TB_SEED) --scenario launch-backlog --samples $(TOP_TB_SHORT),launch_backlog.txt,\
+	  +ref_ppm=-48 +ref_drift=22 +osc_ppm=41 +osc_drift=-27,$(TOP_TB_TIMEOUT))
 
 tb-top-latency:
 	$(call top_case,tb-top-latency,$(TOP_TB_MODEL) $(TOP_TB_DIR)/tb-top-latency \

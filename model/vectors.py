@@ -13,7 +13,7 @@ import numpy as np
 
 from . import host
 from .content import (BPSK, CP_EXTENDED, CP_LONG, CP_NORMAL, PI2_BPSK, QAM16, QAM64, QAM256,
-                      QPSK, SIZE_CODES, STREAMS, Descriptor, Segment, Slot, StreamContent,
+                      QPSK, SIZE_CODES, SIZES, STREAMS, Descriptor, Segment, Slot, StreamContent,
                       build_image, expand_playlist, read_playlist, record_grid_length)
 from .fixed import bitrev_table, log2_size, to_twos
 from .ifft import ifft
@@ -21,7 +21,7 @@ from .lvds import SIDES, side_streams
 from .mapper import map_symbol
 from .playout import Playout
 from .stream import playout_parameters, run_device
-from .tables import MAX_CARRIER_BLOCKS, RECOMMENDED_WINDOW
+from .tables import CP_LENGTHS, MAX_CARRIER_BLOCKS, RECOMMENDED_WINDOW
 
 SIZE_LIST = (512, 1024, 2048)
 
@@ -234,6 +234,7 @@ def playout_vectors(outdir, seed):
 PLAYLIST_BASE = 0x100
 STREAM_REGION = 0x40000
 HALF_SUBFRAMES_PER_FRAME = 20
+CARRIER_BLOCKS = {512: 24, 1024: 51, 2048: 106}
 
 
 class ContentMaker:
@@ -247,7 +248,7 @@ class ContentMaker:
     def half_subframe(self, numerology, allocation_for):
         """Slots of one half subframe (15,360 samples) of one numerology."""
         size, extended = numerology
-        blocks = {512: 24, 1024: 51, 2048: 106}[size]
+        blocks = CARRIER_BLOCKS[size]
         if extended:
             counts, first_cp = (12, 12), CP_EXTENDED
         else:
@@ -304,8 +305,86 @@ SCENARIO_ALLOCATION = {"cluster-mix": full_data, "numerology-change": full_data,
 REGISTER_NAMES = ["PLAYLIST_BASE"] + [f"PHASE_INCREMENT_{s:02d}" for s in range(STREAMS)] + ["RUN"]
 
 
+# launch backlog
+
+LAUNCH_BACKLOG = "launch-backlog"
+SCENARIO_NAMES = sorted(SCENARIOS) + [LAUNCH_BACKLOG]
+HALF_SUBFRAME_SAMPLES = 15360
+OPENING_WORDS = 2560
+BACKLOG_TAIL = [2048] * 5 + [512] * 3
+
+
+def openings():
+    """Every ordered split of OPENING_WORDS into 512- and 1,024-point symbols."""
+    found = []
+
+    def extend(prefix, left):
+        if left == 0:
+            found.append(tuple(prefix))
+        for size in (512, 1024):
+            if size <= left:
+                extend(prefix + [size], left - size)
+
+    extend([], OPENING_WORDS)
+    return found
+
+
+def backlog_half_subframe(maker, opening):
+    """One slot: the opening, then five 2,048-point and three 512-point symbols."""
+    sizes = list(opening) + BACKLOG_TAIL
+    symbols = []
+    samples = 0
+    for index, size in enumerate(sizes):
+        cp_type = CP_LONG if index == 0 else CP_NORMAL
+        blocks = CARRIER_BLOCKS[size]
+        symbols.append(maker.symbol(size, cp_type, full_data(index, blocks), blocks))
+        samples += CP_LENGTHS[(size, cp_type)] + size
+    if samples != HALF_SUBFRAME_SAMPLES:
+        raise ValueError(f"half subframe {sizes} holds {samples} samples, "
+                         f"{HALF_SUBFRAME_SAMPLES} expected")
+    return symbols
+
+
+def launch_backlog_content(rng):
+    """Openings of 2,560 words ahead of a 2,048-point head, distinct within each cluster.
+
+    Priming stops every stream with its opening in the buffer, because the
+    2,048-point head behind it does not fit, so all three heads of a
+    cluster are waiting at the launch with the same deadline.
+    """
+    maker = ContentMaker(rng)
+    choices = openings()
+    drawn = [[None, None] for _ in range(STREAMS)]
+    for cluster in range(STREAMS // 3):
+        for variant in range(2):
+            picks = rng.choice(len(choices), size=3, replace=False)
+            for local, pick in enumerate(picks):
+                drawn[3 * cluster + local][variant] = choices[int(pick)]
+
+    contents = []
+    for stream in range(STREAMS):
+        variants = [backlog_half_subframe(maker, opening) for opening in drawn[stream]]
+        slots = [Slot(variants[half % 2]) for half in range(HALF_SUBFRAMES_PER_FRAME)]
+        slots[-1] = Slot(slots[-1].symbols, frame_end=True)
+        contents.append(StreamContent(STREAM_REGION * (stream + 1), slots))
+    return contents
+
+
+def stream_label(name, stream, content):
+    if name != LAUNCH_BACKLOG:
+        return " ".join(f"{size}{'e' if extended else ''}"
+                        for size, extended in SCENARIOS[name][stream])
+    labels = []
+    for slot in content.slots[:2]:
+        sizes = [SIZES[descriptor.size] for descriptor, _ in slot.symbols]
+        labels.append("+".join(str(size) for size in sizes[:len(sizes) - len(BACKLOG_TAIL)]))
+    return "opening " + " then ".join(labels)
+
+
 def scenario_content(name, rng):
     """Each stream's playlist: one frame of half subframes cycling its numerologies."""
+    if name == LAUNCH_BACKLOG:
+        return launch_backlog_content(rng)
     maker = ContentMaker(rng)
     contents = []
     for stream, numerologies in enumerate(SCENARIOS[name]):
@@ -361,9 +440,9 @@ def top_vectors(outdir, seed, scenario, samples):
             write_lines(os.path.join(outdir, f"lvds_{side_name}_{pair}.txt"), bits)
 
     summary = [f"scenario {scenario}", f"seed {seed}", f"samples {samples}"]
-    for stream, numerologies in enumerate(SCENARIOS[scenario]):
-        names = " ".join(f"{size}{'e' if extended else ''}" for size, extended in numerologies)
-        summary.append(f"stream {stream:02d} {names} status {results[stream].status:02x}")
+    for stream, content in enumerate(contents):
+        summary.append(f"stream {stream:02d} {stream_label(scenario, stream, content)} "
+                       f"status {results[stream].status:02x}")
     write_lines(os.path.join(outdir, "scenario.txt"), summary)
 
 
@@ -372,7 +451,7 @@ def main(argv=None):
     parser.add_argument("kind", choices=["ifft", "mapper", "playout", "top"])
     parser.add_argument("outdir")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--scenario", choices=sorted(SCENARIOS), default="cluster-mix")
+    parser.add_argument("--scenario", choices=SCENARIO_NAMES, default="cluster-mix")
     parser.add_argument("--samples", type=int, default=20480)
     args = parser.parse_args(argv)
     os.makedirs(args.outdir, exist_ok=True)

@@ -33,6 +33,7 @@ CHECKS = [
     {"name": "tb-top-numerology", **TOP_CASE, "cmd": "make -s tb-top-numerology"},
     {"name": "tb-top-dmrs", **TOP_CASE, "cmd": "make -s tb-top-dmrs"},
     {"name": "tb-top-oneblock", **TOP_CASE, "cmd": "make -s tb-top-oneblock"},
+    {"name": "tb-top-launch-backlog", **TOP_CASE, "cmd": "make -s tb-top-launch-backlog"},
     {"name": "tb-top-dac-unlock", **TOP_LONG_CASE, "cmd": "make -s tb-top-dac-unlock"},
     {"name": "tb-top-xcheck", "after": ["tools"], "timeout": 300, "cmd": "make -s tb-top-xcheck"},
     {"name": "sdram-phy-check", "after": ["tools"], "timeout": 1200, "cmd": "make -s sdram-phy-check"},

@@ -4,13 +4,16 @@ import numpy as np
 import pytest
 
 from checks import check_same
-from model.content import DESCRIPTOR_WORDS, Descriptor, SdramImage, expand_playlist, read_playlist
+from model import vectors
+from model.content import (CP_LONG, CP_NORMAL, DESCRIPTOR_WORDS, Descriptor, SdramImage,
+                           expand_playlist, read_playlist)
 from model.fixed import from_twos
 from model.ifft import ifft
 from model.mapper import map_symbol
 from model.playout import Playout, PlayoutParameters
 from model.stream import run_device
-from model.vectors import REGISTER_NAMES, SCENARIOS, main
+from model.tables import CP_LENGTHS
+from model.vectors import REGISTER_NAMES, SCENARIO_NAMES, main
 
 SIZES = {0: 512, 1: 1024, 2: 2048}
 TOP_SAMPLES = 3000
@@ -160,7 +163,7 @@ def generated(tmp_path_factory):
     root = tmp_path_factory.mktemp("vectors")
     for kind in ("ifft", "mapper", "playout"):
         assert main([kind, str(root / kind), "--seed", "3"]) == 0
-    for scenario in SCENARIOS:
+    for scenario in SCENARIO_NAMES:
         assert main(["top", str(root / scenario), "--seed", "3", "--scenario", scenario,
                      "--samples", str(TOP_SAMPLES)]) == 0
     return root
@@ -182,7 +185,7 @@ def test_playout_vectors(generated):
     check_playout_files(generated / "playout")
 
 
-@pytest.mark.parametrize("scenario", sorted(SCENARIOS))
+@pytest.mark.parametrize("scenario", SCENARIO_NAMES)
 def test_top_vectors(generated, scenario):
     assert check_top_files(generated / scenario) == TOP_SAMPLES
 
@@ -222,3 +225,36 @@ def test_checks_catch_corrupted_line(generated, tmp_path, kind, name, line_numbe
     target = corrupt(generated / kind, tmp_path / kind, name, line_number, flip_last_digit)
     with pytest.raises(AssertionError):
         check(target)
+
+
+
+def half_subframe_sizes(slot):
+    return [SIZES[descriptor.size] for descriptor, _ in slot.symbols]
+
+
+def test_launch_backlog_openings():
+    contents = vectors.launch_backlog_content(np.random.default_rng(3))
+    for content in contents:
+        assert len(content.slots) == 20
+        for slot in content.slots:
+            sizes = half_subframe_sizes(slot)
+            assert sum(sizes[:-8]) == 2560 and set(sizes[:-8]) <= {512, 1024}
+            assert sizes[-8:] == [2048] * 5 + [512] * 3
+            cp_types = [descriptor.cp_type for descriptor, _ in slot.symbols]
+            assert cp_types == [CP_LONG] + [CP_NORMAL] * (len(sizes) - 1)
+            assert sum(CP_LENGTHS[(size, cp_type)] + size
+                       for size, cp_type in zip(sizes, cp_types)) == 15360
+        assert [slot.frame_end for slot in content.slots] == [False] * 19 + [True]
+
+    # three different openings in each cluster, in every half subframe
+    for cluster in range(4):
+        for half in range(20):
+            openings = {tuple(half_subframe_sizes(contents[stream].slots[half])[:-8])
+                        for stream in range(3 * cluster, 3 * cluster + 3)}
+            assert len(openings) == 3
+
+
+def test_launch_backlog_rejects_a_short_half_subframe(monkeypatch):
+    monkeypatch.setattr(vectors, "BACKLOG_TAIL", [2048] * 5 + [512] * 2)
+    with pytest.raises(ValueError, match="15360 expected"):
+        vectors.launch_backlog_content(np.random.default_rng(3))
