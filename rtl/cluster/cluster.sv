@@ -19,6 +19,7 @@ module cluster
   output logic [2:0][2:0]       grids_released_gray,
 
   input  logic                  sample_ce,
+  input  logic                  committed,
   input  logic                  run,
   input  logic [14:0]           subframe_pos,
   input  logic                  frame_boundary,
@@ -124,6 +125,7 @@ module cluster
     .rst           (rst_dp),
     .stream_parked (stream_parked),
     .sample_ce     (sample_ce),
+    .committed     (committed),
     .run           (run),
     .head_valid    (head_valid),
     .head_params   (head_params),

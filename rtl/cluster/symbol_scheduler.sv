@@ -5,16 +5,21 @@
 // room exact with a forecast walker per stream, which steps through the
 // admitted symbols' prefix and body the same way playout will, but
 // IFFT_LATENCY + 1 cycles earlier, and credits one word for every body sample.
-// Among the admissible streams the one with the fewest samples left to play
-// is started, ties going to the lowest stream.
+// The forecast starts when the start is committed, COMMIT_LEAD samples before
+// playout, so heads can be admitted ahead of the launch. Among the admissible
+// streams the one with the fewest samples left to play is started, ties going
+// to the lowest stream.
 module symbol_scheduler
   import dursey_pkg::*;
-(
+#(
+  parameter int COMMIT_LEAD = COMMIT_SAMPLES
+) (
   input  logic                   clk,
   input  logic                   rst,
 
   input  logic [2:0]             stream_parked,
   input  logic                   sample_ce,
+  input  logic                   committed,
   input  logic                   run,
 
   input  logic [2:0]             head_valid,
@@ -42,13 +47,13 @@ module symbol_scheduler
   output logic [2:0][4:0]        faults
 );
 
-  // Samples whose words are credited at launch, and the clock phase of the
-  // forecast step after launch. A word read in sample period j counts as
-  // free from cycle 3 (j + 1) - IFFT_LATENCY, counted from launch. The room
-  // runs one cycle ahead of that, so that the choice registered a cycle
-  // before its start still sees the room of the start cycle.
+  // Samples whose words are credited at the forecast start, and the clock
+  // phase of the forecast step after it. A word read in sample period j
+  // counts as free from cycle 3 (j + 1) - IFFT_LATENCY, counted from launch.
+  // The room runs one cycle ahead of that, so that the choice registered a
+  // cycle before its start still sees the room of the start cycle.
   localparam int FORECAST = IFFT_LATENCY + 1;
-  localparam int LEAD = (FORECAST + 1) / 3;
+  localparam int LEAD = (FORECAST + 1) / 3 - COMMIT_LEAD;
   localparam int STEP_PHASE = (3 - (FORECAST + 1) % 3) % 3;
   localparam logic [9:0] LEAD_COUNT = 10'(LEAD);
   localparam logic [14:0] LAST_POSITION = 15'(SUBFRAME_SAMPLES - 1);
@@ -74,14 +79,18 @@ module symbol_scheduler
 
   assign step_tick = STEP_PHASE == 0 ? sample_ce : STEP_PHASE == 1 ? ce_d1 : ce_d2;
 
-  // launch, and the forecast position shared by the walkers after it
+  // forecast start, launch, and the forecast position shared by the walkers
+  // after the forecast start
+  logic        forecasting;
+  logic        forecast_start;
   logic [14:0] forecast_position;
   logic        forecast_step;
   logic        tick_next;
   logic        tick_running;
 
+  assign forecast_start = sample_ce & committed & primed & ~forecasting;
   assign launch = sample_ce & run & primed & ~running;
-  assign forecast_step = running & step_tick;
+  assign forecast_step = forecasting & step_tick;
 
   // The running credit reaches the room adder from a register. With
   // STEP_PHASE 0 the next tick is taken from ce_d2, which holds only while
@@ -92,13 +101,16 @@ module symbol_scheduler
     if (rst)
       tick_running <= 1'b0;
     else
-      tick_running <= (running | launch) & tick_next;
+      tick_running <= (forecasting | forecast_start) & tick_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      forecasting <= 1'b0;
       running <= 1'b0;
       forecast_position <= 15'(LEAD);
     end else begin
+      if (forecast_start)
+        forecasting <= 1'b1;
       if (launch)
         running <= 1'b1;
       if (forecast_step)
@@ -112,14 +124,15 @@ module symbol_scheduler
   // The mapper raises ready_next a cycle before it can take a start, so the
   // choice is made one cycle ahead and only its register reaches the front.
   // The room runs a cycle ahead, so the bits registered here hold the room of
-  // the start cycle and an admission still falls on its exact cycle. A launch
-  // in the choice cycle adds its credit, which only the launch copy sees.
+  // the start cycle and an admission still falls on its exact cycle. A
+  // forecast start in the choice cycle adds its credit, which only the start
+  // copy sees. Each stream's fit is kept as the largest size that fits.
   // After a start the choice stalls two cycles, until the room, queue and
   // deadline registers have the admission.
-  logic [2:0][2:0]  fits_by_size;
-  logic [2:0][2:0]  fits_by_size_next;
-  logic [2:0][2:0]  launch_fits_by_size;
-  logic [2:0][2:0]  launch_fits_by_size_next;
+  logic [2:0][1:0]  fit_level;
+  logic [2:0][1:0]  fit_level_next;
+  logic [2:0][1:0]  start_fit_level;
+  logic [2:0][1:0]  start_fit_level_next;
   logic [2:0]       fits;
   logic [2:0]       choose;
   logic             choice;
@@ -131,30 +144,36 @@ module symbol_scheduler
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      fits_by_size <= '0;
-      launch_fits_by_size <= '0;
+      fit_level <= '0;
+      start_fit_level <= '0;
       before_01 <= 1'b0;
       before_02 <= 1'b0;
       before_12 <= 1'b0;
     end else begin
-      fits_by_size <= fits_by_size_next;
-      launch_fits_by_size <= launch_fits_by_size_next;
+      fit_level <= fit_level_next;
+      start_fit_level <= start_fit_level_next;
       before_01 <= backlog[0] <= backlog[1];
       before_02 <= backlog[0] <= backlog[2];
       before_12 <= backlog[1] <= backlog[2];
     end
 
-  function automatic logic size_bit(input logic [2:0] bits, input logic [1:0] size);
+  // sizes are multiples of 512 words, so only the count of 512-word blocks matters
+  function automatic logic [1:0] level_of_blocks(input logic [3:0] blocks);
+    return |blocks[3:2] ? 2'd3 : blocks[1] ? 2'd2 : blocks[0] ? 2'd1 : 2'd0;
+  endfunction
+
+  function automatic logic [1:0] level_of_size(input logic [1:0] size);
     case (size)
-      SIZE_512: return bits[0];
-      SIZE_1024: return bits[1];
-      default: return bits[2];
+      SIZE_512: return 2'd1;
+      SIZE_1024: return 2'd2;
+      default: return 2'd3;
     endcase
   endfunction
 
   for (genvar t = 0; t < 3; t++) begin : g_fits
     assign fits[t] = head_valid[t]
-                     & size_bit(launch ? launch_fits_by_size[t] : fits_by_size[t], head_params[t].size);
+                     & (forecast_start ? start_fit_level[t] : fit_level[t])
+                       >= level_of_size(head_params[t].size);
   end
 
   assign choose[0] = fits[0] & (~fits[1] | before_01) & (~fits[2] | before_02);
@@ -202,7 +221,7 @@ module symbol_scheduler
     logic [3:0]  walk_pointer;
     logic [4:0]  read_pointer;
     logic        queue_full;
-    logic [3:0]  launch_blocks;
+    logic [3:0]  start_blocks;
     logic        open;
     logic        walk_waiting;
     logic        walk_advance;
@@ -211,20 +230,15 @@ module symbol_scheduler
     // admission
     assign head_points = 12'(size_points(head_params[t].size));
 
-    // sizes are multiples of 512 words, so only room's count of 512-word blocks matters
-    function automatic logic [2:0] fits_sizes(input logic [3:0] blocks);
-      return {|blocks[3:2], |blocks[3:1], |blocks};
-    endfunction
-
-    assign room_fits = size_bit(fits_sizes(room[12:9]), head_params[t].size);
+    assign room_fits = level_of_blocks(room[12:9]) >= level_of_size(head_params[t].size);
     assign queue_full = write_pointer[3:0] == read_pointer[3:0]
                         && write_pointer[4] != read_pointer[4];
     // A parked stream is still admitted, so that the grids fetched before its
     // walk parked all play.
     assign open = ~queue_full;
-    assign launch_blocks = 4'((room + 13'(credit)) >> 9);
-    assign fits_by_size_next[t] = open ? fits_sizes(blocks_next) : 3'b000;
-    assign launch_fits_by_size_next[t] = open ? fits_sizes(launch_blocks) : 3'b000;
+    assign start_blocks = 4'((room + 13'(credit)) >> 9);
+    assign fit_level_next[t] = open ? level_of_blocks(blocks_next) : 2'd0;
+    assign start_fit_level_next[t] = open ? level_of_blocks(start_blocks) : 2'd0;
     assign stream_full[t] = parked_idle[t] | ~|room[12:9] | (head_valid[t] & ~room_fits);
 
     // playout queue, without the fault bits, which are reported on admission
@@ -307,10 +321,10 @@ module symbol_scheduler
 `endif
 
     // forecast walker
-    // Before launch it runs ahead over the first LEAD samples as soon as
-    // their symbols are admitted, holding the words it frees in credit.
-    // After launch it steps once per sample, IFFT_LATENCY cycles ahead of
-    // playout.
+    // Before the forecast start it runs ahead over the first LEAD samples as
+    // soon as their symbols are admitted, holding the words it frees in
+    // credit. From the forecast start it steps once per sample, IFFT_LATENCY
+    // cycles ahead of playout.
     logic [1:0]  walk_mode;
     logic [10:0] walk_left;
     logic [1:0]  walk_size;
@@ -321,7 +335,7 @@ module symbol_scheduler
     logic        walk_credit;
 
     assign walk_shape = shape_memory[walk_pointer];
-    assign walk_step = running ? step_tick
+    assign walk_step = forecasting ? step_tick
                      : prewalk != LEAD_COUNT && (walk_mode != WALK_NONE || walk_waiting);
     // A stream that starts again after it was parked takes its first symbol
     // only on the forecast step of a frame start, so it plays in step.
@@ -333,7 +347,7 @@ module symbol_scheduler
 
     always_ff @(posedge clk)
       if (walk_step && walk_take)
-        start_memory[walk_pointer] <= running ? forecast_position : 15'(prewalk);
+        start_memory[walk_pointer] <= forecasting ? forecast_position : 15'(prewalk);
 
     // parked with nothing left for the walker
     assign parked_idle[t] = stream_parked[t] && !head_valid[t] && !walk_waiting
@@ -347,7 +361,7 @@ module symbol_scheduler
         walk_pointer <= 4'd0;
         prewalk <= 10'd0;
       end else if (walk_step) begin
-        if (!running)
+        if (!forecasting)
           prewalk <= prewalk + 10'd1;
         case (walk_mode)
           WALK_NONE:
@@ -373,9 +387,9 @@ module symbol_scheduler
       end
 
     // room at the first write, and the deadline
-    // The launch credit, an admission and a running credit go into the room
-    // through one adder. No symbol is admitted in the launch cycle, because
-    // every stream is full in the cycle before it, and the running credit
+    // The start credit, an admission and a running credit go into the room
+    // through one adder. No symbol is admitted in the forecast start cycle,
+    // because every stream is full in the cycle before it, and the running credit
     // starts later. N has no bits below 9, so N + cp_len is a plain OR.
     logic        played;
     logic        increment;
@@ -389,7 +403,7 @@ module symbol_scheduler
     assign head_blocks = 4'(head_points[11:9]);
     assign head_length = 13'(head_points) | 13'(head_params[t].cp_len);
 
-    assign room_change = launch ? 13'(credit)
+    assign room_change = forecast_start ? 13'(credit)
                        : {admit[t] ? 4'd0 - head_blocks : 4'd0, 8'd0, increment};
     assign room_next = room + room_change;
     assign blocks_next = room_next[12:9];
@@ -402,7 +416,7 @@ module symbol_scheduler
       end else begin
         room <= room_next;
         backlog[t] <= backlog[t] - 13'(played) + (admit[t] ? head_length : 13'd0);
-        if (launch)
+        if (forecast_start)
           credit <= 10'd0;
         else if (walk_credit)
           credit <= credit + 10'd1;
@@ -415,6 +429,26 @@ module symbol_scheduler
       else
         faults[t] <= admit[t] ? head_params[t].faults : 5'd0;
   end
+
+`ifndef SYNTHESIS
+  // Frame timing launches exactly COMMIT_LEAD samples after the forecast start.
+  int forecast_cycles;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      forecast_cycles <= 0;
+    end else begin
+      if (forecast_start)
+        forecast_cycles <= 1;
+      else if (forecasting)
+        forecast_cycles <= forecast_cycles + 1;
+      if (launch && !(forecast_start || forecasting))
+        $error("symbol_scheduler: launch without a forecast start");
+      else if (launch && (forecast_start ? 0 : forecast_cycles) != 3 * COMMIT_LEAD)
+        $error("symbol_scheduler: launch %0d cycles after the forecast start, not %0d",
+               forecast_start ? 0 : forecast_cycles, 3 * COMMIT_LEAD);
+    end
+`endif
 
   // priming
   always_ff @(posedge clk or posedge rst)

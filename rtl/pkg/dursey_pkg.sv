@@ -30,6 +30,11 @@ package dursey_pkg;
   // The engine owns the value; every other unit takes it from here.
   localparam int IFFT_LATENCY = 2102;
 
+  // Sample periods from the commit of a playout start to the launch. Frame
+  // timing commits that far ahead of a frame boundary, and the clusters start
+  // their forecast then.
+  localparam int COMMIT_SAMPLES = 32;
+
   // Sample periods from the sample_ce that carries a sample's position to the
   // sample_ce on which the cluster presents it. The playout stage owns it.
   localparam int PLAYOUT_DELAY = 5;

@@ -145,6 +145,7 @@ module dursey_top #(
   logic [14:0] subframe_pos_early;
   logic frame_boundary_early;
   logic frame_tail_early;
+  logic committed_early;
   logic run_early;
   logic fs_event;
   logic run;
@@ -162,7 +163,8 @@ module dursey_top #(
     .clk_dp, .rst_dp, .frame_sync_sampled, .primed(&cluster_primed && &side_ready),
     .settings_valid(settings_settled),
     .sample_ce, .frame_boundary, .sample_ce_early, .subframe_pos_early,
-    .frame_boundary_early, .frame_tail_early, .run_early, .fs_event, .run, .frame_count,
+    .frame_boundary_early, .frame_tail_early, .committed_early, .run_early, .fs_event, .run,
+    .frame_count,
     .playing_frame_gray, .slip_request, .missing_pulse
   );
 
@@ -195,7 +197,7 @@ module dursey_top #(
     .clk_dp, .rst_dp,
     .offer_valid(settings_offer_valid), .offer_data(settings_offer_data),
     .offer_ready(settings_offer_ready),
-    .run_early, .frame_boundary_early, .frame_tail_early, .playing_frame(frame_count[7:0]),
+    .committed_early, .frame_boundary_early, .frame_tail_early, .playing_frame(frame_count[7:0]),
     .phase_increment_early, .increment_take_early, .increment_switch_early,
     .increment_restart_early, .stream_enable_early, .settings_valid, .settings_settled,
     .taken(settings_taken), .taken_frame(settings_frame)
@@ -232,6 +234,7 @@ module dursey_top #(
     // frame timing in every cycle. Fed from registers, the copies can be
     // placed in the cluster, and keep stops Yosys from merging them.
     (* keep *) logic cluster_sample_ce;
+    (* keep *) logic cluster_committed;
     (* keep *) logic cluster_run;
     (* keep *) logic [14:0] cluster_subframe_pos;
     (* keep *) logic cluster_frame_boundary;
@@ -256,6 +259,7 @@ module dursey_top #(
     (* keep *) always_ff @(posedge clk_dp or posedge rst_dp)
       if (rst_dp) begin
         cluster_sample_ce <= 1'b0;
+        cluster_committed <= 1'b0;
         cluster_run <= 1'b0;
         cluster_subframe_pos <= '0;
         cluster_frame_boundary <= 1'b0;
@@ -266,6 +270,7 @@ module dursey_top #(
         cluster_stream_enable <= '0;
       end else begin
         cluster_sample_ce <= sample_ce_early;
+        cluster_committed <= committed_early;
         cluster_run <= run_early;
         cluster_subframe_pos <= subframe_pos_early;
         cluster_frame_boundary <= frame_boundary_early;
@@ -308,7 +313,8 @@ module dursey_top #(
       .desc_wr_en(desc_wr_en[c]), .desc_wr_stream(desc_wr_stream[c]),
       .desc_wr_addr(desc_wr_addr[c]), .desc_wr_data(desc_wr_data[c]),
       .grids_written_gray(grids_written_gray[c]), .grids_released_gray(grids_released_gray[c]),
-      .sample_ce(cluster_sample_ce), .run(cluster_run), .subframe_pos(cluster_subframe_pos),
+      .sample_ce(cluster_sample_ce), .committed(cluster_committed), .run(cluster_run),
+      .subframe_pos(cluster_subframe_pos),
       .frame_boundary(cluster_frame_boundary),
       .phase_increment(cluster_phase_increment), .phase_increment_next(cluster_phase_next),
       .increment_switch(cluster_increment_switch), .factor_restart(cluster_factor_restart),

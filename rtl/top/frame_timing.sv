@@ -3,8 +3,9 @@
 // the pulses, and the sample enable, subframe position and frame boundary run
 // on that grid from the local count, so a missing pulse is bridged. A pulse
 // anywhere else on the grid is a slip, which mutes at once and asks the reset
-// sequencer for a restart. Playout starts at the first frame boundary at which
-// every cluster is primed and the stream settings are valid.
+// sequencer for a restart. Playout starts at the first frame boundary for which
+// every cluster is primed and the stream settings are valid COMMIT_SAMPLES
+// samples ahead, when the start is committed.
 //
 // The grid runs one cycle early and every output leaves through one more
 // register. The early signals are registered again next to each load, so
@@ -13,6 +14,7 @@
 module frame_timing #(
   parameter int FRAME_SAMPLES = dursey_pkg::FRAME_SAMPLES,
   parameter int SUBFRAME_SAMPLES = dursey_pkg::SUBFRAME_SAMPLES,
+  parameter int COMMIT_SAMPLES = dursey_pkg::COMMIT_SAMPLES,
   // The LVDS sides start from the aligning pulse and are ready at most 255
   // cycles after it, when their second start-up attempt passes. The lead
   // covers that and is a whole number of sample pairs, so the first boundary
@@ -30,6 +32,7 @@ module frame_timing #(
   output logic [14:0] subframe_pos_early,
   output logic        frame_boundary_early,
   output logic        frame_tail_early,
+  output logic        committed_early,
   output logic        run_early,
   output logic        fs_event,
   output logic        run,
@@ -44,6 +47,12 @@ module frame_timing #(
   localparam logic [14:0] ALIGN_POSITION = 15'(SUBFRAME_SAMPLES - START_LEAD / 3);
   localparam logic [14:0] PULSE_POSITION = ALIGN_POSITION - 15'd1;
   localparam logic [14:0] TAIL_POSITION = 15'(SUBFRAME_SAMPLES - 1024);
+  localparam logic [14:0] COMMIT_POSITION = LAST_POSITION - 15'(COMMIT_SAMPLES);
+
+  // The commit point must lie inside the lead, after the aligning pulse.
+  if (COMMIT_SAMPLES < 1 || COMMIT_SAMPLES >= START_LEAD / 3) begin : g_bad_commit
+    $error("frame_timing: COMMIT_SAMPLES %0d lies outside the lead", COMMIT_SAMPLES);
+  end
 
   // pulse edge
   // The edge is taken between the I/O cell's flop and one more, a cycle
@@ -70,6 +79,8 @@ module frame_timing #(
                    && subframe == LAST_SUBFRAME;
   wire pulse_point = aligned && phase == 2'd2 && subframe_pos_early == PULSE_POSITION
                      && subframe == LAST_SUBFRAME;
+  wire commit_point = aligned && phase == 2'd2 && subframe_pos_early == COMMIT_POSITION
+                      && subframe == LAST_SUBFRAME;
   wire align = pulse && !aligned;
   wire next_start = frame_end;
 
@@ -122,17 +133,22 @@ module frame_timing #(
     else frame_tail_early <= aligned && subframe == LAST_SUBFRAME && subframe_pos_early >= TAIL_POSITION;
 
   // slip, missing pulse and start
+  // The start is decided COMMIT_SAMPLES samples before the boundary, because
+  // the clusters admit symbols against words that playout will free only
+  // once it runs. A committed start therefore always follows.
   logic slip_early;
   logic missing_early;
   logic [31:0] frame_count_early;
 
   wire slip = pulse && aligned && !pulse_point;
-  wire start = next_start && !run_early && primed && settings_valid && !slip_early && !slip;
+  wire commit = commit_point && !committed_early && primed && settings_valid && !slip_early && !slip;
+  wire start = next_start && committed_early && !run_early && !slip_early && !slip;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
       slip_early <= 1'b0;
       missing_early <= 1'b0;
+      committed_early <= 1'b0;
       run_early <= 1'b0;
       frame_count_early <= '0;
     end else begin
@@ -140,8 +156,13 @@ module frame_timing #(
       // that passes its due point before the restart is a slip alone.
       missing_early <= pulse_point && !pulse && !slip_early;
       if (slip) slip_early <= 1'b1;
-      if (slip || slip_early) run_early <= 1'b0;
-      else if (start) run_early <= 1'b1;
+      if (slip || slip_early) begin
+        committed_early <= 1'b0;
+        run_early <= 1'b0;
+      end else begin
+        if (commit) committed_early <= 1'b1;
+        if (start) run_early <= 1'b1;
+      end
       if (run_early && frame_end) frame_count_early <= frame_count_early + 32'd1;
     end
 

@@ -5,7 +5,7 @@ module stream_settings (
   input  logic                                  offer_valid,
   input  logic [dursey_pkg::STREAMS*33-1:0]     offer_data,
   output logic                                  offer_ready,
-  input  logic                                  run_early,
+  input  logic                                  committed_early,
   input  logic                                  frame_boundary_early,
   input  logic                                  frame_tail_early,
   input  logic [7:0]                            playing_frame,
@@ -28,18 +28,18 @@ module stream_settings (
   // were copied. Status and validity are delayed by the same cycle, so they
   // too keep their old timing.
   //
-  // While playing, the increments are armed as soon as the offer arrives and
-  // go to the clusters ahead of the boundary, so that the rotation factor of
-  // a symbol after the boundary is worked out with them. A factor is worked
-  // out at most 701 samples ahead of its symbol, so an offer that arrives in
-  // the last 1,024 samples of a frame (frame_tail_early) waits for the next
-  // frame. While stopped the set is taken at once, the clusters work out the
-  // factors of their primed symbols again, and playout may not start until
-  // they are done.
+  // Once the start is committed, and while playing, the increments are armed
+  // as soon as the offer arrives and go to the clusters ahead of the
+  // boundary, so that the rotation factor of a symbol after the boundary is
+  // worked out with them. A factor is worked out at most 701 samples ahead of
+  // its symbol, so an offer that arrives in the last 1,024 samples of a frame
+  // (frame_tail_early) waits for the next frame. Before the commit the set is
+  // taken at once, the clusters work out the factors of their primed symbols
+  // again, and the start may not be committed until they are done.
   logic pending;
 
-  wire arm = offer_valid && !pending && (!run_early || !frame_tail_early);
-  wire take = run_early ? pending && frame_boundary_early : offer_valid;
+  wire arm = offer_valid && !pending && (!committed_early || !frame_tail_early);
+  wire take = committed_early ? pending && frame_boundary_early : offer_valid;
 
   assign offer_ready = take;
 
@@ -51,9 +51,9 @@ module stream_settings (
   logic [7:0] settle_count;
   logic settled;
 
-  // An offer that waits while stopped holds the start too, because it may
-  // be taken in the very cycle that decides the start.
-  assign settings_settled = settled && !(offer_valid && !run_early);
+  // An offer that waits before the commit holds the commit too, because it
+  // may be taken in the very cycle that decides it.
+  assign settings_settled = settled && !(offer_valid && !committed_early);
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
@@ -73,7 +73,7 @@ module stream_settings (
       taken <= take_delayed;
       pending <= (pending || arm) && !take;
       increment_switch_early <= pending && frame_tail_early && !take;
-      increment_restart_early <= take && !run_early;
+      increment_restart_early <= take && !committed_early;
       if (arm)
         for (int s = 0; s < STREAMS; s++)
           phase_increment_early[s] <= offer_data[33*s +: 32];
@@ -85,11 +85,11 @@ module stream_settings (
         taken_frame <= playing_frame;
       end
 
-      if (take && !run_early)
+      if (take && !committed_early)
         settle_count <= SETTLE_CYCLES;
       else if (settle_count != '0)
         settle_count <= settle_count - 8'd1;
-      settled <= settings_valid && settle_count == '0 && !(take && !run_early);
+      settled <= settings_valid && settle_count == '0 && !(take && !committed_early);
     end
 
   assign increment_take_early = take_delayed;

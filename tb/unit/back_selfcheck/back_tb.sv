@@ -189,6 +189,7 @@ module back_tb;
   assign {out_valid, out_first, out_re, out_im, out_size, out_stream} = delay_line[delay_pointer];
 
   // units under test
+  logic                  committed;
   logic                  run;
   logic                  launch;
   logic                  running;
@@ -218,6 +219,7 @@ module back_tb;
     .rst           (rst),
     .stream_parked (~enable_setting),
     .sample_ce     (sample_ce),
+    .committed     (committed),
     .run           (run),
     .head_valid    (head_valid),
     .head_params   (head_params),
@@ -287,19 +289,29 @@ module back_tb;
     .underrun          (underrun)
   );
 
-  // launch control: run goes high launch_delay samples after primed
+  // launch control: the start is committed launch_delay samples after
+  // primed, and run follows COMMIT_SAMPLES samples later, as in frame timing
   int     primed_samples;
+  int     committed_samples;
   longint launch_cycle;
   int     tick_index;
 
   always @(posedge clk) begin
     if (rst) begin
+      committed <= 1'b0;
       run <= 1'b0;
       primed_samples <= 0;
+      committed_samples <= 0;
     end else if (sample_ce && primed && !running) begin
-      primed_samples <= primed_samples + 1;
-      if (primed_samples + 1 >= launch_delay)
-        run <= 1'b1;
+      if (!committed) begin
+        primed_samples <= primed_samples + 1;
+        if (primed_samples + 1 >= launch_delay)
+          committed <= 1'b1;
+      end else begin
+        committed_samples <= committed_samples + 1;
+        if (committed_samples + 1 >= COMMIT_SAMPLES)
+          run <= 1'b1;
+      end
     end
   end
 

@@ -35,6 +35,7 @@ module cluster_tb;
   logic [2:0][2:0] grids_released_gray;
 
   logic sample_ce = 1'b0;
+  logic committed = 1'b0;
   logic run = 1'b0;
   logic [14:0] subframe_pos = '0;
   logic frame_boundary = 1'b0;
@@ -53,7 +54,7 @@ module cluster_tb;
     .ring_wr_en, .ring_wr_stream, .ring_wr_addr, .ring_wr_data,
     .desc_wr_en, .desc_wr_stream, .desc_wr_addr, .desc_wr_data,
     .grids_written_gray, .grids_released_gray,
-    .sample_ce, .run, .subframe_pos, .frame_boundary, .phase_increment, .stream_enable, .stream_parked,
+    .sample_ce, .committed, .run, .subframe_pos, .frame_boundary, .phase_increment, .stream_enable, .stream_parked,
     .phase_increment_next(phase_increment), .increment_switch(1'b0), .factor_restart,
     .sample_i, .sample_q, .primed, .status
   );
@@ -254,8 +255,8 @@ module cluster_tb;
 
   // Frame timing as the frame-timing unit gives it: a sample enable one
   // cycle in three, the subframe position, and the frame boundary on the
-  // enable of a frame's first sample. run rises with the first boundary
-  // after primed.
+  // enable of a frame's first sample. The start is committed COMMIT_SAMPLES
+  // samples ahead of the first boundary after primed, and run rises with it.
   localparam int FRAME = FRAME_SAMPLES;
   int first_boundary;
   int sample_count;
@@ -285,7 +286,9 @@ module cluster_tb;
         sample_count <= next_count;
         subframe_pos <= 15'(next_count % SUBFRAME_SAMPLES);
         frame_boundary <= next_count % FRAME == 0;
-        if (next_count % FRAME == 0 && primed && !run) begin
+        if ((next_count + COMMIT_SAMPLES) % FRAME == 0 && primed && !committed)
+          committed <= 1'b1;
+        if (next_count % FRAME == 0 && committed && !run) begin
           run <= 1'b1;
           run_cycle <= dp_cycle + 1;
           factor_restart <= restart_at_run;

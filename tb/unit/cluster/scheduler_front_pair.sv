@@ -17,6 +17,7 @@ module scheduler_front_pair
   input  logic [2:0][2:0]       grids_written_gray,
   output logic [2:0][2:0]       grids_released_gray,
   input  logic                  sample_ce,
+  input  logic                  committed,
   input  logic                  run,
   input  logic [2:0]            stream_parked,
   input  logic [2:0]            written,

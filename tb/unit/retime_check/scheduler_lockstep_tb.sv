@@ -60,8 +60,10 @@ module scheduler_lockstep_tb;
     .entry_start(earlier_entry_start), .entry_pop, .faults(earlier_faults)
   );
 
-  symbol_scheduler retimed (
-    .clk, .rst, .stream_parked, .sample_ce, .run, .head_valid, .head_params, .ready_next,
+  // With no commit lead and the commit tied to run, the forecast starts at the
+  // launch, as it did before the commit was added.
+  symbol_scheduler #(.COMMIT_LEAD(0)) retimed (
+    .clk, .rst, .stream_parked, .sample_ce, .committed(run), .run, .head_valid, .head_params, .ready_next,
     .start(retimed_start), .start_stream(retimed_start_stream), .written,
     .launch(retimed_launch), .running(retimed_running), .primed(retimed_primed), .playing,
     .playout_ready, .parked_idle(retimed_parked_idle), .start_held, .frame_ahead,

@@ -26,6 +26,7 @@ module control_ooc (
   input  logic [1:0]                            side_ready_in,
   input  logic [11:0]                           side_events_in,
   output logic [dursey_pkg::CLUSTERS-1:0]       cluster_sample_ce,
+  output logic [dursey_pkg::CLUSTERS-1:0]       cluster_committed,
   output logic [dursey_pkg::CLUSTERS-1:0]       cluster_run,
   output logic [dursey_pkg::CLUSTERS-1:0][14:0] cluster_subframe_pos,
   output logic [dursey_pkg::CLUSTERS-1:0]       cluster_frame_boundary,
@@ -179,6 +180,7 @@ module control_ooc (
   logic [14:0] subframe_pos_early;
   logic frame_boundary_early;
   logic frame_tail_early;
+  logic committed_early;
   logic run_early;
   logic settings_settled;
   logic fs_event;
@@ -190,7 +192,8 @@ module control_ooc (
     .clk_dp, .rst_dp, .frame_sync_sampled, .primed(&cluster_primed && &side_ready),
     .settings_valid(settings_settled),
     .sample_ce, .frame_boundary, .sample_ce_early, .subframe_pos_early,
-    .frame_boundary_early, .frame_tail_early, .run_early, .fs_event, .run, .frame_count,
+    .frame_boundary_early, .frame_tail_early, .committed_early, .run_early, .fs_event, .run,
+    .frame_count,
     .playing_frame_gray, .slip_request, .missing_pulse
   );
 
@@ -222,7 +225,7 @@ module control_ooc (
     .clk_dp, .rst_dp,
     .offer_valid(settings_offer_valid), .offer_data(settings_offer_data),
     .offer_ready(settings_offer_ready),
-    .run_early, .frame_boundary_early, .frame_tail_early, .playing_frame(frame_count[7:0]),
+    .committed_early, .frame_boundary_early, .frame_tail_early, .playing_frame(frame_count[7:0]),
     .phase_increment_early, .increment_take_early, .increment_switch_early,
     .increment_restart_early, .stream_enable_early, .settings_valid, .settings_settled,
     .taken(settings_taken), .taken_frame(settings_frame)
@@ -235,6 +238,7 @@ module control_ooc (
     (* keep *) always_ff @(posedge clk_dp or posedge rst_dp)
       if (rst_dp) begin
         cluster_sample_ce[c] <= 1'b0;
+        cluster_committed[c] <= 1'b0;
         cluster_run[c] <= 1'b0;
         cluster_subframe_pos[c] <= '0;
         cluster_frame_boundary[c] <= 1'b0;
@@ -245,6 +249,7 @@ module control_ooc (
         cluster_stream_enable[3*c +: 3] <= '0;
       end else begin
         cluster_sample_ce[c] <= sample_ce_early;
+        cluster_committed[c] <= committed_early;
         cluster_run[c] <= run_early;
         cluster_subframe_pos[c] <= subframe_pos_early;
         cluster_frame_boundary[c] <= frame_boundary_early;

@@ -4,6 +4,7 @@ module tb_frame_timing;
 
   localparam int FRAME = 921600;
   localparam int SUBFRAME_POSITIONS = 30720;
+  localparam int COMMIT_CYCLES = 3 * dursey_pkg::COMMIT_SAMPLES;
 
   logic clk_dp = 1'b0;
   logic rst_dp = 1'b1;
@@ -16,6 +17,7 @@ module tb_frame_timing;
   logic [14:0] subframe_pos_early;
   logic frame_boundary_early;
   logic frame_tail_early;
+  logic committed_early;
   logic run_early;
   logic [2:0] early_seen = '0;
   logic [14:0] subframe_pos = '0;
@@ -39,6 +41,9 @@ module tb_frame_timing;
   int latency = -1;
   int missing_seen = 0;
   int boundaries = 0;
+  longint commit_cycle = -1;
+  logic committed_before = 1'b0;
+  logic run_early_before = 1'b0;
   logic [14:0] expected_pos;
 
   task automatic fail(input string message);
@@ -71,6 +76,21 @@ module tb_frame_timing;
       end
       if (run && playing_frame_gray !== (frame_count[7:0] ^ (frame_count[7:0] >> 1))) fail("playing frame is not the Gray code of the frame count");
       if (missing_pulse) missing_seen <= missing_seen + 1;
+    end
+  end
+
+  // the start is committed COMMIT_CYCLES ahead of run, with primed and settings
+  always @(posedge clk_dp) begin
+    committed_before <= rst_dp ? 1'b0 : committed_early;
+    run_early_before <= rst_dp ? 1'b0 : run_early;
+    if (!rst_dp) begin
+      if (committed_early && !committed_before) begin
+        commit_cycle <= cycle;
+        if (!primed || !settings_valid) fail("start committed without primed and settings");
+      end
+      if (run_early && !committed_early) fail("run without a commit");
+      if (run_early && !run_early_before && cycle - commit_cycle != COMMIT_CYCLES)
+        fail($sformatf("run %0d cycles after the commit, not %0d", cycle - commit_cycle, COMMIT_CYCLES));
     end
   end
 
@@ -197,6 +217,22 @@ module tb_frame_timing;
     pulse();
     next_boundary(at);
     if (int'(at - pulse_cycle) != latency) fail("latency after a held line differs");
+
+    // primed after the commit point: the start moves to the next boundary
+    restart();
+    primed = 1'b0;
+    pulse();
+    next_boundary(at);
+    expected = at + FRAME;
+    pulse_for(expected);
+    while (cycle < expected - COMMIT_CYCLES / 2) @(posedge clk_dp);
+    primed = 1'b1;
+    next_boundary(at);
+    if (run) fail("run rose at a boundary whose commit point passed before primed");
+    expected = at + FRAME;
+    pulse_for(expected);
+    next_boundary(at);
+    if (!run) fail("run did not rise at the boundary after a late priming");
 
     if (errors == 0) $display("tb_frame_timing: PASS (%0d boundaries checked)", boundaries);
     else $display("tb_frame_timing: FAIL (%0d errors)", errors);

@@ -15,6 +15,7 @@ module cluster (
   input  logic [2:0][2:0]  grids_written_gray,
   output logic [2:0][2:0]  grids_released_gray,
   input  logic             sample_ce,
+  input  logic             committed,
   input  logic             run,
   input  logic [14:0]      subframe_pos,
   input  logic             frame_boundary,
@@ -54,7 +55,7 @@ module cluster (
                     ^ {phase_increment_next[2][31:20], phase_increment_next[1][31:20], phase_increment_next[0][31:20]};
         sample_q <= {{11'd0, stream_enable[2] ^ stream_parked[2]}, {11'd0, stream_enable[1] ^ stream_parked[1]},
                      {11'd0, stream_enable[0] ^ stream_parked[0]}}
-                    ^ {3{11'd0, frame_boundary}} ^ {3{11'd0, increment_switch ^ factor_restart}};
+                    ^ {3{11'd0, frame_boundary ^ committed}} ^ {3{11'd0, increment_switch ^ factor_restart}};
       end
     end
 
