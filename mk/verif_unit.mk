@@ -61,6 +61,7 @@ CLUSTER_SOURCES := rtl/pkg/dursey_pkg.sv tb/models/ring_writer.sv tb/unit/cluste
 CLUSTER_CASES := mix-2048-512-512:cluster-mix:0 mix-2048-1024-512:cluster-mix:1 \
   all-512-extended:cluster-mix:2 all-2048-aligned:cluster-mix:3 \
   numerology-change-a:numerology-change:0 numerology-change-b:numerology-change:1 \
+  launch-backlog:launch-backlog:0 \
   starved-fetch:cluster-mix:0:+fetch_wait_min=40000,+fetch_wait_max=40000,+expect_underrun
 
 # Cluster cases. A case is name:scenario:cluster[:plusarg,...]. The feeds are
@@ -98,7 +99,7 @@ endef
 tb-cluster:
 	rm -rf $(CLUSTER_DIR)
 	mkdir -p $(CLUSTER_DIR)
-	for scenario in cluster-mix numerology-change; do \
+	for scenario in cluster-mix numerology-change launch-backlog; do \
 	  $(UNIT_MODEL) top $(CLUSTER_DIR)/$$scenario --seed $(UNIT_SEED) --scenario $$scenario \
 	    --samples $(CLUSTER_SAMPLES) || exit 1; \
 	done

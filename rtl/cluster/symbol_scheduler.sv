@@ -47,15 +47,17 @@ module symbol_scheduler
   output logic [2:0][4:0]        faults
 );
 
-  // Samples whose words are credited at the forecast start, and the clock
-  // phase of the forecast step after it. A word read in sample period j
-  // counts as free from cycle 3 (j + 1) - IFFT_LATENCY, counted from launch.
-  // The room runs one cycle ahead of that, so that the choice registered a
-  // cycle before its start still sees the room of the start cycle.
+  // The forecast's lead over playout in samples, the samples whose words are
+  // credited at the forecast start, and the clock phase of the forecast step.
+  // A word read in sample period j counts as free from cycle
+  // 3 (j + 1) - IFFT_LATENCY, counted from launch. The room runs one cycle
+  // ahead of that, so that the choice registered a cycle before its start
+  // still sees the room of the start cycle.
   localparam int FORECAST = IFFT_LATENCY + 1;
-  localparam int LEAD = (FORECAST + 1) / 3 - COMMIT_LEAD;
+  localparam int LEAD = (FORECAST + 1) / 3;
+  localparam int PREWALK = LEAD - COMMIT_LEAD;
   localparam int STEP_PHASE = (3 - (FORECAST + 1) % 3) % 3;
-  localparam logic [9:0] LEAD_COUNT = 10'(LEAD);
+  localparam logic [9:0] PREWALK_COUNT = 10'(PREWALK);
   localparam logic [14:0] LAST_POSITION = 15'(SUBFRAME_SAMPLES - 1);
   localparam int ENTRY_BITS = 2 + 8 + 8 + 16 + 1 + 16 + 1;
 
@@ -107,7 +109,7 @@ module symbol_scheduler
     if (rst) begin
       forecasting <= 1'b0;
       running <= 1'b0;
-      forecast_position <= 15'(LEAD);
+      forecast_position <= 15'(PREWALK);
     end else begin
       if (forecast_start)
         forecasting <= 1'b1;
@@ -321,7 +323,7 @@ module symbol_scheduler
 `endif
 
     // forecast walker
-    // Before the forecast start it runs ahead over the first LEAD samples as
+    // Before the forecast start it runs ahead over the first PREWALK samples as
     // soon as their symbols are admitted, holding the words it frees in
     // credit. From the forecast start it steps once per sample, IFFT_LATENCY
     // cycles ahead of playout.
@@ -336,14 +338,14 @@ module symbol_scheduler
 
     assign walk_shape = shape_memory[walk_pointer];
     assign walk_step = forecasting ? step_tick
-                     : prewalk != LEAD_COUNT && (walk_mode != WALK_NONE || walk_waiting);
+                     : prewalk != PREWALK_COUNT && (walk_mode != WALK_NONE || walk_waiting);
     // A stream that starts again after it was parked takes its first symbol
     // only on the forecast step of a frame start, so it plays in step.
     assign walk_take = walk_mode == WALK_NONE && walk_waiting
                        && (!running || !start_held[t] || frame_ahead);
     assign walk_credit = walk_step && walk_mode == WALK_BODY;
     assign walk_advance = walk_step && walk_mode == WALK_NONE && walk_take;
-    assign walk_settled[t] = parked_idle[t] | prewalk == LEAD_COUNT;
+    assign walk_settled[t] = parked_idle[t] | prewalk == PREWALK_COUNT;
 
     always_ff @(posedge clk)
       if (walk_step && walk_take)

@@ -9,6 +9,7 @@ prefix, together with every instance of those modules in the taken files. Each
 """
 
 import argparse
+import difflib
 import os
 import re
 import subprocess
@@ -23,6 +24,29 @@ def git_show(commit, path):
     if result.returncode != 0:
         raise SystemExit(f"earlier_units: git cannot read {path} at {commit}: {result.stderr.strip()}")
     return result.stdout
+
+
+# A shared file may only have gained constants, comments and blank lines,
+# which an earlier unit cannot see unless it names them.
+ADDED_LINE = re.compile(r"^\s*(//.*|localparam\s+[^;]*;\s*(//.*)?)?$")
+
+
+def added_lines(earlier, current):
+    """The lines added to a shared file, or None if it changed otherwise."""
+    old = earlier.splitlines()
+    new = current.splitlines()
+    matcher = difflib.SequenceMatcher(a=old, b=new, autojunk=False)
+    added = []
+    for operation, old_start, old_end, new_start, new_end in matcher.get_opcodes():
+        if operation == "equal":
+            continue
+        if operation != "insert":
+            return None
+        block = new[new_start:new_end]
+        if not all(ADDED_LINE.match(line) for line in block):
+            return None
+        added += block
+    return added
 
 
 def rename(texts, prefix):
@@ -64,9 +88,12 @@ def main(argv=None):
 
     for path in args.shared:
         with open(os.path.join(args.root, path)) as handle:
-            if handle.read() != git_show(args.commit, path):
-                raise SystemExit(f"earlier_units: {path} differs between {args.commit} and {args.root}, "
-                                 "so the earlier units would be built against a file they never had")
+            added = added_lines(git_show(args.commit, path), handle.read())
+        if added is None:
+            raise SystemExit(f"earlier_units: {path} differs between {args.commit} and {args.root}, "
+                             "so the earlier units would be built against a file they never had")
+        if added:
+            print(f"earlier_units: {path} adds {len(added)} lines of constants and comments since {args.commit}")
 
     texts = {path: git_show(args.commit, path) for path in args.unit}
     names, renamed = rename(texts, args.prefix)
