@@ -530,7 +530,7 @@ times in a row count from the start of its step.
    * - ``CONTROL.replay_enable`` set
      - The datapath leaves reset, the grid fetch fills the rings and the clusters prime. At the first frame-sync pulse the LVDS sides start their edge clocks, so the forwarded clocks run and the data and frame pairs send 0.
    * - Playout
-     - Playout starts at the first frame boundary after priming, at most one frame later. The frame pair carries its pattern, the data pairs carry samples and ``status_playing`` is high. The first bit of every frame leaves a fixed time after its frame-sync pulse, the same after every start.
+     - Playout starts at the first frame boundary after priming, at most one frame later, and a frame later still if an LVDS side needs a second start-up attempt. The frame pair carries its pattern, the data pairs carry samples and ``status_playing`` is high. The first bit of every frame leaves a fixed time after its frame-sync pulse, the same after every start.
 
 A restart of the datapath (``COMMAND.restart``, ``COMMAND.memory_reset``,
 ``replay_enable`` cleared or a slip) takes the LVDS pins and the forwarded

@@ -1060,7 +1060,7 @@ Replay and restart
 The datapath runs only while ``replay_enable`` is set. Setting it starts
 the datapath from the start of the playlist: the grid fetch fills the
 rings, the clusters prime, and playout starts at the first frame boundary
-after priming. Clearing it mutes the outputs at once and holds the
+whose start, 32 samples ahead, comes after priming. Clearing it mutes the outputs at once and holds the
 datapath in reset. After a reference loss, a slip, a ``restart`` or a
 ``memory_reset``, the datapath restarts the same way on its own while
 ``replay_enable`` stays set. Playout always restarts from the start of
@@ -1076,7 +1076,9 @@ While playing, a set that reaches the datapath before the last 1,024
 samples (33.3 us) of a frame is taken at the end of that frame, and one
 that arrives later is taken at the end of the next frame. A datapath that
 is stopped, which means priming or primed and waiting for the frame-sync
-pulse, takes it at once. A datapath held in reset (replay off, reference
+pulse, takes it at once. Once the start has been committed, 32 samples
+before its boundary, the datapath counts as playing, so a set that arrives
+then is taken at the end of the first frame played. A datapath held in reset (replay off, reference
 bad or restarting) takes it when it next starts. All twelve streams
 therefore change in the same frame. After every datapath restart the
 committed set is handed over again before priming, so the settings
@@ -1086,8 +1088,8 @@ Every symbol is rotated with the increment of the set in force at its
 first sample. The symbol that starts on the boundary where a set is taken
 therefore already has the new increment, and a symbol that started before
 it keeps the old one to its end. Because the rotation factors of the
-primed symbols are worked out again after a take while stopped, playout
-never starts within 255 ``clk_dp`` cycles (2.77 us) of such a take. A set
+primed symbols are worked out again after a take while stopped, a start
+is never committed within 255 ``clk_dp`` cycles (2.77 us) of such a take. A set
 taken that close to the frame-sync pulse's start boundary, as a commit in
 the pulse's lead always is, moves the start to the next pulse, one frame
 later.

@@ -229,7 +229,9 @@ Cluster outputs, ``clk_dp``:
      - per stream, sticky descriptor and frame faults
 
 Cluster control inputs, ``clk_dp``: ``sample_ce`` (one cycle in three),
-``run`` (playout runs from the first ``sample_ce`` at which it rises),
+``committed`` (the start is committed, rising 96 cycles ahead of ``run``,
+and the scheduler's forecast starts on its first ``sample_ce``), ``run``
+(playout runs from the first ``sample_ce`` at which it rises),
 ``subframe_pos`` (sample index in the subframe, 0 to 30,719),
 ``phase_increment`` (3 x 32, per stream), ``stream_enable`` (3, output mask
 only) and ``stream_parked`` (3, the grid fetch's parked walks through two
@@ -346,9 +348,12 @@ scheduler chooses from registered per-size admission bits, the present
 start register gated by the mapper's ``accepting`` register and the
 stream's ``head_valid``. The forecast walker processes sample ``j`` at
 cycle ``3 (j + 1) - L - 2``, one cycle earlier than at release 1.0, so the
-room register holds the room of the next cycle and admissions fall on
-exactly the cycles of release 1.0. A choice made in the launch cycle uses a
-copy of the admission bits formed from the room plus the launch credit. A
+room register holds the room of the next cycle and an admission falls on
+exactly the cycle that the rule gives. The forecast starts on the commit, 96
+cycles before the launch, and a choice made in that cycle uses a copy of
+the admission bits formed from the room plus the credit of the walk ahead.
+Each stream's admission bits are kept as a two-bit level, the largest size
+that fits. A
 stream just admitted is held out by a stall: every choice is blocked in the
 start cycle and the cycle after it, until the room, queue pointers and
 deadlines, and the bits registered from them, hold the admission. The

@@ -82,6 +82,14 @@ cycles per symbol period. A mix of 512-point symbols leaves the same
 share of slack, for example 3 x 36 = 108 cycles per 512-point symbol
 period of 1,644 cycles.
 
+The start of playout needs care. Priming stops each stream when its head
+no longer fits, and no word is free before playout runs, so at the start
+a 2,048-point head can be only 2,560 words behind, with 2,756 samples
+before it is due. Frame timing therefore commits the start 32 samples
+(96 cycles) ahead, and the scheduler admits and starts symbols from the
+commit. When all three streams of a cluster start this way, the tightest
+case, the third head is written 72 cycles before it is due.
+
 Stream buffers and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -96,8 +104,9 @@ must be completely written before its playout starts.
 
 The scheduler admits a symbol only when the number of free words at the
 time of its first write, counting the words that playout frees during the
-L cycles in between, is at least N. Playout is deterministic once it runs,
-so this forecast is exact. Counting free words at input time instead
+L cycles in between, is at least N. Playout is deterministic once its
+start is committed, 96 cycles before it runs, so this forecast is exact
+from the commit on. Counting free words at input time instead
 would be simpler but fails with three aligned 2,048-point streams. The
 buffers are then full at playout start (two symbols each), words free
 only after each stream's CP has played, and the third symbol would be

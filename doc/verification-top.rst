@@ -297,7 +297,7 @@ run side by side.
      - yes
    * - ``tb-top-launch-backlog``
      - ``launch-backlog``, 20,480
-     - every half subframe opens with 2,560 words of 512- and 1,024-point symbols (2,756 samples), drawn so that the three streams of a cluster differ, followed by five 2,048-point and three 512-point symbols. Priming stops each stream ahead of its first 2,048-point head, and the launch credits the words of the first ``LEAD`` (701) samples at once, so all three heads of a cluster are admissible at the launch and due at sample 2,756. No host traffic follows the start. Every stream must match the model, with every ``STREAM_STATUS``, ``EVENTS`` and ``OUTPUT_EVENTS`` clear
+     - every half subframe opens with 2,560 words of 512- and 1,024-point symbols (2,756 samples), drawn so that the three streams of a cluster differ, followed by five 2,048-point and three 512-point symbols. Priming stops each stream ahead of its first 2,048-point head, and the forecast start credits the words of the first 669 samples at once, so all three heads of a cluster are admissible 32 samples before the launch and due at sample 2,756. No host traffic follows the start. Every stream must match the model, with every ``STREAM_STATUS``, ``EVENTS`` and ``OUTPUT_EVENTS`` clear
      - yes
    * - ``tb-top-latency``
      - ``cluster-mix``, 4,096
@@ -373,14 +373,11 @@ the first ``N`` received periods of every run, as I and Q per stream, to
 ``tb-top-launch-backlog`` simulates 5.0 ms, of which 4.3 ms come before
 the start, and took 54 s of wall time, vectors included, on an otherwise
 idle machine. It asks the engine for three 2,048-point symbols at once.
-The third one enters 4,096 cycles after the launch and has its last word
-written about 4,096 + 2,102 + 2,048 + 45 = 8,291 cycles after it, while it
-is due at cycle 8,268. On the RTL of commit ``eb94f12`` the case fails
-that way. Streams 2, 5, 8 and 11, the last of each cluster, differ from
-the model from sample 2,756 on (2,316 to 2,318 samples each, the symbol
-played as zeros and the window of the next one) and read ``STREAM_STATUS``
-0x40, which also sets ``status_fault``. ``EVENTS`` and ``OUTPUT_EVENTS``
-stay clear.
+The third one is written 72 cycles before it is due, the least margin at a
+start (the cluster section of the specification). On a design that admits
+them only from the launch the third is written after it is due, and the
+case fails with streams 2, 5, 8 and 11 off the model from sample 2,756 and
+``STREAM_STATUS`` 0x40 (runs/top-launch-backlog.md).
 
 ``tb-top-dac-unlock`` simulates 10.5 ms, and ``tb-top-late-pulse`` and
 ``tb-top-early-pulse`` 35 ms each, of which three whole frames are spent
@@ -747,6 +744,10 @@ touched, and the copy is kept for a look at its ``bench.log``,
      - ``tb-top-host-preamble``
      - ``end else if (rx_preamble) state <= PREAMBLE;`` in ``rtl/host/host_receive.sv`` tests ``rx_valid`` instead, so any first octet is taken as preamble and the SFD after it starts a frame
      - ``host: N unexpected replies, the first ... to 7``
+   * - ``P3``
+     - ``tb-top-launch-backlog``
+     - ``localparam int COMMIT_SAMPLES = 32;`` in ``rtl/pkg/dursey_pkg.sv`` becomes ``= 1;``, so the start is committed and the forecast started only three cycles before the launch
+     - ``host port: STREAM_STATUS[N] reads 40, model 00``
 
 A row gives the plant's file, the whole line as it stands (leading blanks
 aside), its replacement, the make target of the bench and a regular
@@ -759,8 +760,8 @@ time-out or a crash), or it fails on other checks only. A variable given
 on the command line, such as ``TOP_TB_SEED``, reaches the copy's make as
 well.
 
-Both plants are caught. The runs and the target's own failures on bad
-tables are recorded in ``runs/top-case-plants.md``.
+The runs and the target's own failures on bad tables are recorded in
+``runs/top-case-plants.md``.
 
 
 Limits

@@ -139,9 +139,10 @@ the fetch latency.
 The testbench makes the frame timing as the frame-timing unit does: a
 sample enable one ``clk_dp`` cycle in three, ``subframe_pos``, and
 ``frame_boundary`` with the enable of a frame's first sample. The first
-frame boundary comes 16,384 samples after reset (``+first_boundary``),
-and ``run`` rises with the first boundary at which ``primed`` is high.
-Playout launches on that enable, and the cluster section of the
+frame boundary comes 16,384 samples after reset (``+first_boundary``).
+``committed`` rises 32 samples before the first boundary at which
+``primed`` is high then, and ``run`` rises with that boundary, as frame
+timing raises them. Playout launches on that enable, and the cluster section of the
 specification puts sample ``m - 5`` on the outputs during the enable of
 sample period ``m``. Sample k of the model must therefore be on
 ``sample_i`` and ``sample_q`` at the (k + 5)-th enable after the launch,
@@ -175,6 +176,9 @@ gathered bits must equal the model's status.
    * - ``numerology-change-b``
      - ``numerology-change``, cluster 1
      - 512 extended to 1,024, 2,048 to 1,024 and 1,024 to 2,048
+   * - ``launch-backlog``
+     - ``launch-backlog``, cluster 0
+     - three streams that each open every half subframe with 2,560 words of 512- and 1,024-point symbols ahead of a 2,048-point head, so all three heads are admissible at the forecast start, the tightest start (least upper margin 75 cycles)
    * - ``starved-fetch``
      - ``cluster-mix``, cluster 0
      - every grid held back 40,000 ``clk_sys`` cycles (320 us), so the streams starve. Every stream whose output strays from the model must pulse ``underrun``

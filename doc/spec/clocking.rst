@@ -396,8 +396,9 @@ from a frame sync and need up to 241 cycles after it to be ready, as the
 LVDS output sides section describes. The top level therefore gives the
 sides an extra ``fs_event`` with the first ``sample_ce`` after a reset,
 which comes with the aligning pulse, 264 cycles (44 groups of six) ahead of
-the first frame boundary. The sides are then ready by that boundary even
-when priming ended before the pulse. With the 12-cycle event delay of the
+the first frame boundary. A side that passes its first start-up attempt is
+then ready before the start of that boundary is committed, even when
+priming ended before the pulse. With the 12-cycle event delay of the
 top level and the sides' own 68 bits, the first bit of a frame leaves the
 pins 278 ``clk_dp`` cycles plus 68 bit periods (3,139.5 ns, or 1,736 bit
 periods) after the capture edge of its pulse, on every start.
@@ -410,20 +411,29 @@ buffers. They are held in reset until the stream settings have been taken,
 because a cluster judges its priming against its enabled streams and would
 otherwise report itself primed with every stream still disabled. The grid
 fetch fills the rings once ``dp_flush`` falls, the clusters prime their
-buffers and raise ``primed``. Frame timing starts playout (``run``) at the
-first frame boundary of the grid at which every cluster is primed, the
-stream settings have been taken and both LVDS sides are ready, so the
-first sample of the first frame leaves a fixed time after the frame-sync
-edge. That time does not depend on how long priming took, on the
-numerology or on the restart, only on whole frames. When priming is
-complete by the end of the lead, the first pulse both aligns the grid and
-starts playout. ``run`` stays high until the next restart.
+buffers and raise ``primed``. Frame timing commits the start 96 cycles (32
+samples) before a frame boundary of the grid, at the first such point at
+which every cluster is primed, the stream settings have been taken and
+both LVDS sides are ready. It raises ``committed_early`` there and starts
+playout (``run``) at the boundary, so the first sample of the first frame
+leaves a fixed time after the frame-sync edge. That time does not depend
+on how long priming took, on the numerology or on the restart, only on
+whole frames. The clusters start their forecast on the commit and may
+admit symbols against words that playout frees only once it runs, so a
+committed start always follows, unless a slip restarts the datapath first.
+When priming is complete by the end of the lead, the first pulse both
+aligns the grid and starts playout. The commit point of that boundary comes
+168 cycles after the aligning pulse, and a side that passes its first
+start-up attempt is ready 125 cycles after it. A side that needs its
+second attempt is ready only after the commit point, so playout then starts
+at the next boundary, a frame later. ``run`` stays high until the next
+restart.
 
 Slips and missing pulses
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A pulse anywhere else on the grid is a slip. Frame timing lowers ``run``
-at once, which mutes the outputs, and holds ``slip_request`` until it is
+and the commit at once, which mutes the outputs, and holds ``slip_request`` until it is
 reset. The sequencer sees it within three ``clk_ctl`` cycles and restarts
 the datapath exactly as after a relock: flush, prime, and start at the
 first boundary of the grid that the next pulse sets up. A late pulse

@@ -20,6 +20,12 @@ period ``k`` playout reads the word of sample ``k`` of every stream, all
 three at cycle ``3k``. Once the launch has happened, ``run`` is not looked
 at again. A stop is a reset of ``clk_dp``.
 
+Frame timing commits the start 32 samples ahead (``COMMIT_SAMPLES`` of
+``dursey_pkg``). ``committed`` rises with the ``sample_ce`` of sample
+``-32``, at cycle ``-96``, and ``run`` follows at cycle 0 unless a slip
+restarts the datapath first. The scheduler starts its forecast on the first
+``sample_ce`` with ``committed`` high, which we call the forecast start.
+
 The phase position of a sample is ``k`` modulo 30,720. The frame timing
 launches on the first sample of a frame, where ``subframe_pos`` is zero, so
 the position equals ``subframe_pos``. A launch with ``subframe_pos`` not
@@ -36,23 +42,27 @@ of all symbols admitted for it, plus the words counted as free by cycle
 valid and its room is at least ``N``. ``stream_enable`` plays no part in
 admission, so a stream whose enable bit is clear is computed as if it
 were set and only its output is zero. Playout is
-fixed once launched, so the room at cycle ``t`` is exactly the number of
-words free when a symbol started at ``t`` is first written ``L`` cycles
-later. A later first write only finds more words free.
+fixed once the start is committed, so from the forecast start the room at
+cycle ``t`` is exactly the number of words free when a symbol started at
+``t`` is first written ``L`` cycles later. A later first write only finds
+more words free.
 
 Each stream has a forecast walker that steps through its admitted
-symbols, prefix and body, sample by sample, as playout will. After the
-launch it processes sample ``j`` at cycle ``3 (j + 1) - L - 2`` and adds one
-to the room for every body sample, so the room register holds the exact
-room of the next cycle. Before the launch the walker runs ahead over the
-first ``LEAD = floor((L + 2) / 3)`` samples as soon as their symbols are
+symbols, prefix and body, sample by sample, as playout will. From the
+forecast start it processes sample ``j`` at cycle ``3 (j + 1) - L - 2`` and
+adds one to the room for every body sample, so the room register holds the
+exact room of the next cycle. The walker thus runs
+``LEAD = floor((L + 2) / 3)`` samples (701) ahead of playout. Before the
+forecast start it runs ahead over the samples that it would have processed
+by then, the first ``LEAD - 32`` (669), as soon as their symbols are
 admitted. It holds the words that those body samples free in a separate
 credit, because none of them is free until playout runs, and adds the
-credit to the room at the launch. A choice made in the launch cycle uses a
-copy of the admission test formed from the room plus the credit. The
-credit is therefore counted one cycle later than the rule above, which
-only matters for a symbol that could be admitted in the launch cycle
-itself.
+credit to the room at the forecast start. A choice made in the forecast
+start cycle uses a copy of the admission test formed from the room plus
+the credit. The credit is therefore counted one cycle later than the rule
+above, which only matters for a symbol that could be admitted in that cycle
+itself. From the forecast start the scheduler admits and starts symbols as
+it does while playing, up to 96 cycles before the launch.
 
 The mapper raises ``ready_next`` one cycle before it can take a start. In
 a cycle with ``ready_next`` high, the scheduler picks the stream with the
@@ -90,20 +100,20 @@ the buffer memories, come off the 432-cycle margin.
 Priming
 ~~~~~~~
 
-Before the launch the scheduler admits symbols by the same rules, with no
-word freed, so each stream fills its buffer until its head no longer
+Before the forecast start the scheduler admits symbols by the same rules,
+with no word freed, so each stream fills its buffer until its head no longer
 fits. ``primed`` rises, and stays high until reset, when all of the
 following hold for every stream that does not rest:
 
 * the stream is full, that is its room is below 512 words, or its head is
   valid and larger than its room,
-* its walker has covered its first ``LEAD`` samples,
+* its walker has covered its first ``LEAD - 32`` samples,
 * its first symbol is set up with its rotation factor,
 
 and every admitted symbol is completely in its buffer. A stream counts as
 primed once its walk is parked and nothing of it is left (it rests). A
 stream whose walk has not read its table yet is not parked, so priming
-waits for it. Sizes divide 4,096, so before the launch
+waits for it. Sizes divide 4,096, so before the forecast start
 the room is always a multiple of 512 and a stream stops exactly when the
 next head does not fit. A playlist shorter than the buffer still fills it,
 because the playlist loops. A stream with room left whose next grid has not
@@ -134,8 +144,21 @@ sample, in step with the others, and it plays with no suffix from a
 predecessor. If that symbol is not admitted by then, the stream waits for
 the next frame start and reports an underrun at the boundary it missed.
 
-At the launch a buffer holds between 2,560 and 4,096 words, because its
-room is then below the head's size and at most 1,536.
+At the forecast start a buffer holds between 2,560 and 4,096 words of
+admitted symbols, because its room is then below the head's size and at
+most 1,536. The credit adds at most 669 words, so a head is admissible at
+once only with 2,048 points behind 2,560 words, 1,024 points behind 3,584
+words or 512 points behind a full buffer. The tightest of these is three
+2,048-point heads, each behind 2,560 words of 512- and 1,024-point symbols
+that play for 2,756 samples (the opening of a half subframe with its long
+prefix). All three are admissible at the forecast start and due at cycle
+8,268. The first starts at the forecast start, the second and third
+follow as the mapper takes them, and the third is written by cycle 8,196,
+72 cycles before it is due (``launch-backlog`` in ``make tb-cluster`` and
+``make tb-top-launch-backlog``). A head that is not admissible at the
+forecast start becomes admissible later by the rules of the running
+scheduler. Playout itself starts from the primed buffers, and the symbols
+admitted since the forecast start are written from cycle ``L - 96`` on.
 
 Underrun
 ~~~~~~~~

@@ -135,11 +135,11 @@ after a reset, which comes with the pulse that aligns the grid, 264 cycles
 ahead of the first boundary. The lead is 44 groups, so the extra event is
 a frame sync on the side's own grid. The side starts its edge clock from
 that event and is ready 112 cycles later, or 241 cycles later if the
-second attempt of the start-up below is needed. Either way it is ready by
-the first boundary, so playout can start at the first pulse after
-priming. Frame timing still starts playout only at a boundary at which
-both sides show ``ready``, so a start-up that needs a third attempt delays
-the start by whole frames and never moves the bits. The clocking section
+second attempt of the start-up below is needed. Frame timing commits the
+start 96 cycles before a boundary, and only when both sides show
+``ready``, so a side that passes its first attempt lets playout start at
+the first pulse after priming. A start-up that needs a second or later
+attempt delays the start by whole frames and never moves the bits. The clocking section
 gives the latency from the pulse to the pins.
 
 Normal operation
@@ -551,7 +551,7 @@ with ``clk_dp`` at odd counts. The first bit of a frame then leaves both
 sides on the same ``eclk_source`` edge, 34 edge-clock periods after the edge
 that launched ``fs_event``. A side that needs more attempts delays the
 start of playout by whole frames and moves no bit, because frame timing
-starts playout only when both sides are ready. What is left is analog, the
+commits a start only when both sides are ready. What is left is analog, the
 arrival of the two edge clocks and the spread of the pins.
 
 .. list-table:: Offset between the two connectors, in ns

@@ -194,3 +194,18 @@ placement in the early part of the phase:
 The whole CI was not run, and no other case was rerun. The placement was
 not tried with drifting clocks, where it is not expected to hold, and the
 netlist bench was not built with the new actions.
+
+## P3, the commit lead of the launch-backlog case
+
+Row P3 plants `COMMIT_SAMPLES` 1 in `rtl/pkg/dursey_pkg.sv`, so the start is
+committed and the forecast started only three cycles before the launch.
+Run alone from a table holding only that row, on the RTL of commit
+`f1f8167`, with `TOP_TB_SEED` 1:
+
+    FAIL 4997.528 us: host port: STREAM_STATUS[2] reads 40, model 00
+    P3: caught
+    top-case plants: 1 caught of 1
+
+The case ended with 710,359 passed and 27,627 failed, the same figures as
+on the design before the commit lead (runs/top-launch-backlog.md). P1 and P2
+were not rerun with it.
