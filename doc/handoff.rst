@@ -12,10 +12,10 @@ PLL settings and registers are defined in ``doc/interface.rst`` and the
 formats and rules in ``doc/specification.rst``. Where the two say more, we
 point to them rather than repeat them.
 
-The figures below come from run 19 (``make full`` on a clean clone of
-commit ``141ba90``, ``runs/pnr-19-grade7.md``), which closes the final RTL
-at grade 7 on the committed seed, on the three others of the run and on
-two more seeds.
+The figures below come from run 20 (``make full`` on a clean clone of
+commit ``f1f8167``, ``runs/pnr-20-grade7.md``), which closes the final RTL
+at grade 7 on seed 3, now the committed seed, and on every other seed that
+finished placement.
 
 
 Pins and banks
@@ -499,9 +499,9 @@ The cell counts are those of ``make synth`` at commit ``6d3050b``, and the
 SDRAM phy and ``STOP`` coordinates are what ``make pnr`` prints on that
 netlist. The coordinates depend only on the pins and the device.
 
-.. figure:: ../runs/img/pnr-19-grade7.png
+.. figure:: ../runs/img/pnr-20-grade7.png
 
-   Placement of run 19, seed 2. Clusters 0 to 3 are red, green, blue and
+   Placement of run 20, seed 3. Clusters 0 to 3 are red, green, blue and
    orange, the memory side purple, the host port yellow-green, the LVDS
    sides cyan and magenta, and top-level logic grey. Black rows are the
    block RAM and multiplier rows.
@@ -899,19 +899,23 @@ crossings, the SDRAM phy, the RGMII and DAC budgets and hold, packs with
 a bitstream when a clock or a check fails, and ``ALLOW_FAIL`` must never be
 set for a release. The release bitstream is that of the committed seed in
 ``flow/seed.txt`` from a passing ``make full``. Each nextpnr process uses
-one core and about 2.2 GB. Placement takes 12 to 14 minutes, and router1
-took 12 to 55 minutes on the six seeds of run 19 and up to 105 minutes on
-a seed of run 18, with six to eight seeds side by side, so ``make full``
-takes one to two hours. The static placer's strict legalisation can stall
-on a seed (one of eight in runs 17 and 18, four of eleven in run 16). There the other seeds left that step within five
-minutes, and the stalled ones were stopped by hand after 15 to 17
-minutes, after which ``make full`` counts them as failed.
+one core and about 2.2 GB. Placement takes 11 to 14 minutes, and router1
+took 12 to 55 minutes on the six seeds of run 19 and 37 to 121
+minutes on the three seeds of run 20 that finished placement, with up to
+eight seeds side by side, so ``make full`` takes one to two hours. The
+static placer's strict legalisation can stall on a seed (three of six in
+run 20, one of eight in runs 17 and 18, four of eleven in run 16). There
+the other seeds left that step within five minutes, and the stalled ones
+were stopped by hand after 15 to 37 minutes, after which ``make full``
+counts them as failed. A committed seed that stalls gives no bitstream, so
+``flow/seed.txt`` moves to the next seed when that happens.
 ``make ci``, the test gate, is timed in the README.
 
 The synthesis time is that of run 16's ``make synth`` on a clean clone of
-``10701d7``, with other jobs running (run 19's took 5 min 42 s). Run 19
-built the bitstream from a clean clone of ``141ba90`` with ``make full``,
-and the committed seed 2 and seeds 3 to 5 met every clock and check.
+``10701d7``, with other jobs running (run 20's took 5 min 7 s). Run 20
+built the bitstream from a clean clone of ``f1f8167`` with ``make full``.
+Seed 3, now the committed seed, and seeds 5 and 1 met every clock and
+check, and seeds 2, 4 and 6 stalled in placement.
 Loading
 the bitstream into the configuration flash is done with the board team's
 own programmer and is not part of the project.

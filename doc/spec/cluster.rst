@@ -152,8 +152,8 @@ words or 512 points behind a full buffer. The tightest of these is three
 2,048-point heads, each behind 2,560 words of 512- and 1,024-point symbols
 that play for 2,756 samples (the opening of a half subframe with its long
 prefix). All three are admissible at the forecast start and due at cycle
-8,268. The first starts at the forecast start, the second and third
-follow as the mapper takes them, and the third is written by cycle 8,196,
+8,268. The first is chosen in the forecast start cycle, the second and
+third follow as the mapper takes them, and the third is written by cycle 8,196,
 72 cycles before it is due (``launch-backlog`` in ``make tb-cluster`` and
 ``make tb-top-launch-backlog``). A head that is not admissible at the
 forecast start becomes admissible later by the rules of the running

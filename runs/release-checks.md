@@ -139,3 +139,33 @@ on `c616335` above stand for `141ba90` as well and were not run again.
 | `make tb-top-host-upload` | 11,900,808 passed, 0 failed | 9 min 47 s |
 | `make top-case-plants` | both plants caught, P2 on its line as it now reads (`end else if (rx_preamble) state <= PREAMBLE;`) | 6 min 25 s |
 | `make netlist-host` | `tb-top-host` on run 19's netlist with the real host port: 765,986 passed, 0 failed (RTL 766,330), both sides matching the RTL run | 73 min 21 s |
+
+## Repeated with the commit lead, commits f1f8167 and a53af37
+
+`f1f8167` commits each playout start 32 samples ahead and starts the
+clusters' forecast then (runs/top-launch-backlog.md), for run 20. The
+checks outside CI that play the datapath ran again on clean clones of it,
+beside run 20's seeds, and `netlist-smoke` in run 20's own clone on its
+netlist. Coverage and the top-case plants ran on `a53af37`, which adds
+the tb-cluster case and plant P3 and changes no RTL logic.
+
+| Command | Result | Wall time |
+|---|---|---|
+| `make tb-top-fullload` | 11,800,897 passed, 0 failed; grid wait 1,155 of 4,461, SDRAM busy 43.2% | 6 min 10 s |
+| `make tb-top-fullload-worst-mix` | 11,800,897 passed, 0 failed; grid wait 1,881, busy 46.1% | 4 min 29 s |
+| `make tb-top-fullload-all-512` | 11,800,897 passed, 0 failed; grid wait 446, busy 48.4% | 3 min 40 s |
+| `make tb-top-fullload-all-512e` | 11,800,897 passed, 0 failed; grid wait 452, busy 43.4% | 5 min 3 s |
+| `make tb-top-refloss` | 7,430,810 passed, 0 failed | 18 min 11 s |
+| `make tb-top-host-upload` | 11,900,808 passed, 0 failed | 8 min 43 s |
+| `make netlist-smoke` | `tb-top-mix` on run 20's netlist: 741,684 passed, 0 failed (RTL 741,678) | 47 min 10 s |
+| `make coverage COVERAGE_JOBS=3` | 97.55% of the RTL's lines (4,337 of 4,446), top-level cases alone 97.39%, every bench 97.62% | 33 min 50 s |
+| `make top-case-plants` | all three plants caught, P3 with `STREAM_STATUS[2] reads 40` | 7 min 47 s |
+| `make retime-check` | 4 passed, 0 failed, the scheduler with its commit lead at zero (runs/retime-check.md) | in the working tree of `f1f8167` |
+
+The grid waits and busy fractions equal those of every earlier run of the
+mixes: none of them starts with heads that the commit lets in early. The
+protocol models and `netlist-host` were not run again. Three of the
+uncovered lines are the case arms of the scheduler's `level_of_size`,
+which gives each size's admission level and is called only from continuous
+assignments. Every size is admitted in the benches, so the arms do run;
+why the coverage run does not count them was not looked into.
