@@ -31,7 +31,7 @@ soon as the checks it depends on have ended, and compares the failures with
 `tests/known_misses.txt`. A listed miss
 that starts passing fails the run until it is removed from the list. The
 last line reads `checks: N passed, M failed`. On this machine a clean
-checkout of commit `a156476` passed 53 checks of 53 in 1,059 s with a
+checkout of commit `d789811` passed 54 checks of 54 in 883 s with a
 netlist bench running beside it. Every later commit changes run records
 and documents only.
 
@@ -208,7 +208,7 @@ grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
 - **Hand-off.** `doc/handoff.rst` gives the speed grade, the pin and bank
   plan, the clock and reset plan with the PLL settings and phases, the
   floorplan, and the start-up register sequence, with the routed figures
-  of run 19 at grade 7.
+  of run 20 at grade 7.
 
 ### Open
 
@@ -227,14 +227,14 @@ grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
 | Settings take point | a set that reaches the datapath in the last 1,024 samples of a frame is taken a frame later, and a take while stopped within 2.77 us before the commit of a start, 96 cycles ahead of its boundary, moves the start to the next pulse, because the rotation factors of the primed symbols are worked out again (doc/interface.rst). The bound of 701 samples between a factor job and its symbol is asserted in `tb-cluster` only, and no case commits within 33 us of a boundary |
 | Memory reset | the reset waits for the host write buffer to drain and has no time-out, so a hung SDRAM controller would hold the reset and the datapath restart. A system PLL loss of lock resets at once and can lose up to 512 acknowledged bytes, with a new host session |
 | DAC unlock | a lock loss is recorded 0.8 us late, after the reference has been seen good for 48 `clk_ctl` cycles. A reference that leaves its band and makes the PLL lose lock before the 1 ms measurement ends is recorded as `dac_unlock` as well as `reference_out_of_band` |
-| CI time | the last `.ci/run` took 1,059 s (18 minutes) on a clean clone of `a156476` with a netlist bench beside it, 1,207 s on `141ba90` with six nextpnr processes and a netlist bench build beside it, and 946 s on `19423cd` with two, against the twenty minutes that CI aims at. Earlier runs on another machine took 1,971 s (33 minutes) on `e939b0e` with four nextpnr processes beside it and 1,769 s (29 minutes) on `1e8425b` with the machine otherwise idle, so the time varies by a factor of two between machines and loads. The longest checks are `tb-top-early-pulse`, `tb-top-late-pulse` and `tb-top-latency`, 450 to 487 s each on `19423cd`, because they wait a whole frame for each trial and each start |
+| CI time | the last `.ci/run` took 883 s (15 minutes) on a clean clone of `d789811` with a netlist bench beside it, and 1,107 s on `a53af37` with four nextpnr processes, the full-load mixes and a netlist bench beside it. Before the commit lead it took 1,059 s on `a156476` with a netlist bench beside it, 1,207 s on `141ba90` with six nextpnr processes and a netlist bench build beside it, and 946 s on `19423cd` with two, against the twenty minutes that CI aims at. Earlier runs on another machine took 1,971 s (33 minutes) on `e939b0e` with four nextpnr processes beside it and 1,769 s (29 minutes) on `1e8425b` with the machine otherwise idle, so the time varies by a factor of two between machines and loads. The longest checks are `tb-top-early-pulse`, `tb-top-late-pulse` and `tb-top-latency`, 450 to 487 s each on `19423cd`, because they wait a whole frame for each trial and each start |
 | New top-level cases | `tb-top-late-pulse` tries pulses one, two and three periods late, but on the unmended design only the two-period trial loses the missing pulse with seed 1, because the loss depends on where the status handshake is when the slip restarts the datapath (runs/top-case-plants.md). In `tb-top-early-pulse` only the one-period trial can see frame timing judge the grid that a slip abandons, because the two- and three-period pulses restart the datapath before their due point. That trial is placed at a `clk_ctl` phase where the restart comes after the due point's missing pulse would reach the status crossing, and fails if the restart came sooner. The design without that gate fails the trial with seeds 1, 2 and 3. The placement needs clocks without drift, so the case runs with fixed offsets. `tb-top-host-memory-reset` loses writes on the unmended design only in the rounds with the reset queued behind the last write. `tb-top-launch-backlog` draws each stream's openings from eight orders of 512- and 1,024-point symbols and ran with seed 1 only. It covers heads that are admissible at the forecast start; a start whose heads become admissible a few samples after it, as behind a 2,048-point symbol with the long prefix and a 512-point one, is admitted by the running rules and has no case of its own |
 | Start after a second start-up attempt | a start is committed only when both LVDS sides are ready, 96 cycles before its boundary. A side that needs its second start-up attempt is ready 254 cycles after the aligning pulse, after the commit point of the first boundary at 168, so playout then starts a frame later than with the first attempt. This was seen once in a probe of `tb-top-mix` with the `STOP` release forced into the second window (runs/top-launch-backlog.md). No committed case covers it |
 | Parked streams | a park reaches the clusters 2 to 4 us after the table read, a settle time estimated from the ring loader's head pass and not measured. A stream listed again during priming, a retire followed by a rejoin at the next swap, and a late join are not tested |
 | Short frames | a stream with short frames takes a new playlist up to two frames before the others, at a slot that may be inside its frame. Its `GRID_WAIT_WORST` can read high, because its ring never fills |
 | Doppler offset | not started; it follows release 2.0 |
 | Memory side out of context | `memory_core` reaches 169.5 and 157.2 MHz on seeds 1 and 2 at grade 7 with the retimed grid fetch (163.3 and 166.2 before), against the 166 MHz that leaves a unit a third above `clk_sys`. Seed 2's worst path runs from the fetch's `q_record_start` into the row-crossing sum `row_cross`, 4.28 ns of its 6.36 ns in routing (runs/unit-ooc-retimed.md). The controller with host access alone reaches 171.4 and 177.9 MHz and the fetch alone 174.4 and 174.6. Three earlier attempts are in runs/memory-ooc.md: the SDRAM command decided a cycle ahead, the block RAM reads taken from the DP16KD output register, and the fetch's selects registered ahead |
-| Congestion in the middle of the die | router2's heat map of the grade-7 design puts the worst 8 by 8 blocks in the middle, at x 64 to 79, y 40 to 55, over the grid rings of clusters 2 and 3 and the memory side's outputs (runs/pnr-13-grade7.md). router1 took 727 to 3,279 s on the six seeds of run 19 and 2,158 to 6,296 s on those of run 18 that finished |
+| Congestion in the middle of the die | router2's heat map of the grade-7 design puts the worst 8 by 8 blocks in the middle, at x 64 to 79, y 40 to 55, over the grid rings of clusters 2 and 3 and the memory side's outputs (runs/pnr-13-grade7.md). router1 took 2,198 to 7,237 s on the three seeds of run 20 that finished placement, 727 to 3,279 s on the six seeds of run 19 and 2,158 to 6,296 s on those of run 18 that finished |
 | Hold | `flow/hold_report.py` checks hold after routing because nextpnr-ecp5 does not. Pips without a timing figure count as zero delay, the global tree skew is an assumed 0.2 ns, and the least slack of run 20 after that allowance is 0.002 ns on the committed seed 3 (`clk_sys`, a grid fetch flip-flop into a staging DP16KD data input through one pip without a figure) and on seed 1 (`clk_dp`, an IFFT feedback flip-flop into its delay line's DP16KD data input), and 0.130 ns on seed 5. Run 19 had 0.130 ns on its committed seed 2 and 0.002 ns on seeds 1, 5 and 6 |
 | Assumed interface figures | PLL phase error (including the DAC PLL's input-to-output phase with internal feedback at the frame-sync capture, 0.5 ns either way), clock-tree skew, DELAYG tap spread (RGMII), the ODDRX2F skew at grade 7, package and board skews (DAC, frame sync), the ECLKSYNCB, CLKDIVF, bridge, DCCA and STOP figures of the edge-clock crossings, and the edge clock's own grade-7 limit (the gearing cell's pulse width is applied to the whole path) are assumed, each with the margin that covers it in its document. The 40/60 split of an odd PLL divider is the bench model's, not a device figure, and no output uses an odd divider since release 2.0 |
 | Unit sizes against the customer's estimates | IFFT engine 6,671 LUT4 against 6,500, cluster front 1,196 against 1,000, scheduler 1,169 against 600, playout stage 2,128 against 1,800, memory side 6,343 against 3,500, host port 3,794 against 3,000 (`unit-growth-check` on `f1f8167`), and 3 EBRs more per cluster than planned (window table, suffix store, descriptor store). Every unit is within a tenth of release 1.0, but the scheduler's flip-flops are 5 under it, the playout stage's LUT4 12 cells under it and the IFFT engine's flip-flops 26 under it |
