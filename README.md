@@ -196,8 +196,9 @@ grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
   on run 20's netlist of `make synth`, and the four full-load mixes, the
   reference losses and the upload case pass with the same grid waits as
   before (runs/release-checks.md, commits `f1f8167` and `a53af37`). `make
-  retime-check` passes with the scheduler's commit lead at zero. `make
-  netlist-host` last passed on run 19's netlist, before the commit lead.
+  retime-check` passes with the scheduler's commit lead at zero, and `make
+  netlist-host` passes `tb-top-host` on run 20's netlist with the real host
+  port.
   `make top-case-plants` shows three checks of the new cases failing on a
   planted fault, among them `tb-top-launch-backlog` on a commit lead of one
   sample (runs/top-case-plants.md). `tb-top-xcheck` shows no unknown control output
@@ -227,7 +228,7 @@ grade-8 figures of release 1.0 are in runs/pnr-10-grade8.md.
 | Settings take point | a set that reaches the datapath in the last 1,024 samples of a frame is taken a frame later, and a take while stopped within 2.77 us before the commit of a start, 96 cycles ahead of its boundary, moves the start to the next pulse, because the rotation factors of the primed symbols are worked out again (doc/interface.rst). The bound of 701 samples between a factor job and its symbol is asserted in `tb-cluster` only, and no case commits within 33 us of a boundary |
 | Memory reset | the reset waits for the host write buffer to drain and has no time-out, so a hung SDRAM controller would hold the reset and the datapath restart. A system PLL loss of lock resets at once and can lose up to 512 acknowledged bytes, with a new host session |
 | DAC unlock | a lock loss is recorded 0.8 us late, after the reference has been seen good for 48 `clk_ctl` cycles. A reference that leaves its band and makes the PLL lose lock before the 1 ms measurement ends is recorded as `dac_unlock` as well as `reference_out_of_band` |
-| CI time | the last `.ci/run` took 883 s (15 minutes) on a clean clone of `d789811` with a netlist bench beside it, and 1,107 s on `a53af37` with four nextpnr processes, the full-load mixes and a netlist bench beside it. Before the commit lead it took 1,059 s on `a156476` with a netlist bench beside it, 1,207 s on `141ba90` with six nextpnr processes and a netlist bench build beside it, and 946 s on `19423cd` with two, against the twenty minutes that CI aims at. Earlier runs on another machine took 1,971 s (33 minutes) on `e939b0e` with four nextpnr processes beside it and 1,769 s (29 minutes) on `1e8425b` with the machine otherwise idle, so the time varies by a factor of two between machines and loads. The longest checks are `tb-top-early-pulse`, `tb-top-late-pulse` and `tb-top-latency`, 450 to 487 s each on `19423cd`, because they wait a whole frame for each trial and each start |
+| CI time | the last `.ci/run` took 883 s (15 minutes) on a clean clone of `d789811` with a netlist bench beside it, and 1,107 s on `a53af37` with six nextpnr processes, the full-load mixes and a netlist bench beside it. Before the commit lead it took 1,059 s on `a156476` with a netlist bench beside it, 1,207 s on `141ba90` with six nextpnr processes and a netlist bench build beside it, and 946 s on `19423cd` with two, against the twenty minutes that CI aims at. Earlier runs on another machine took 1,971 s (33 minutes) on `e939b0e` with four nextpnr processes beside it and 1,769 s (29 minutes) on `1e8425b` with the machine otherwise idle, so the time varies by a factor of two between machines and loads. The longest checks are `tb-top-early-pulse`, `tb-top-late-pulse` and `tb-top-latency`, 450 to 487 s each on `19423cd`, because they wait a whole frame for each trial and each start |
 | New top-level cases | `tb-top-late-pulse` tries pulses one, two and three periods late, but on the unmended design only the two-period trial loses the missing pulse with seed 1, because the loss depends on where the status handshake is when the slip restarts the datapath (runs/top-case-plants.md). In `tb-top-early-pulse` only the one-period trial can see frame timing judge the grid that a slip abandons, because the two- and three-period pulses restart the datapath before their due point. That trial is placed at a `clk_ctl` phase where the restart comes after the due point's missing pulse would reach the status crossing, and fails if the restart came sooner. The design without that gate fails the trial with seeds 1, 2 and 3. The placement needs clocks without drift, so the case runs with fixed offsets. `tb-top-host-memory-reset` loses writes on the unmended design only in the rounds with the reset queued behind the last write. `tb-top-launch-backlog` draws each stream's openings from eight orders of 512- and 1,024-point symbols and ran with seed 1 only. It covers heads that are admissible at the forecast start; a start whose heads become admissible a few samples after it, as behind a 2,048-point symbol with the long prefix and a 512-point one, is admitted by the running rules and has no case of its own |
 | Start after a second start-up attempt | a start is committed only when both LVDS sides are ready, 96 cycles before its boundary. A side that needs its second start-up attempt is ready 254 cycles after the aligning pulse, after the commit point of the first boundary at 168, so playout then starts a frame later than with the first attempt. This was seen once in a probe of `tb-top-mix` with the `STOP` release forced into the second window (runs/top-launch-backlog.md). No committed case covers it |
 | Parked streams | a park reaches the clusters 2 to 4 us after the table read, a settle time estimated from the ring loader's head pass and not measured. A stream listed again during priming, a retire followed by a rejoin at the next swap, and a late join are not tested |

@@ -158,13 +158,14 @@ the tb-cluster case and plant P3 and changes no RTL logic.
 | `make tb-top-refloss` | 7,430,810 passed, 0 failed | 18 min 11 s |
 | `make tb-top-host-upload` | 11,900,808 passed, 0 failed | 8 min 43 s |
 | `make netlist-smoke` | `tb-top-mix` on run 20's netlist: 741,684 passed, 0 failed (RTL 741,678) | 47 min 10 s |
+| `make netlist-host` | `tb-top-host` on run 20's netlist with the real host port: 765,986 passed, 0 failed (RTL 766,330), both sides matching the RTL run | 75 min 47 s |
 | `make coverage COVERAGE_JOBS=3` | 97.55% of the RTL's lines (4,337 of 4,446), top-level cases alone 97.39%, every bench 97.62% | 33 min 50 s |
 | `make top-case-plants` | all three plants caught, P3 with `STREAM_STATUS[2] reads 40` | 7 min 47 s |
 | `make retime-check` | 4 passed, 0 failed, the scheduler with its commit lead at zero (runs/retime-check.md) | in the working tree of `f1f8167` |
 
 The grid waits and busy fractions equal those of every earlier run of the
 mixes: none of them starts with heads that the commit lets in early. The
-protocol models and `netlist-host` were not run again. Three of the
+protocol models were not run again. Three of the
 uncovered lines are the case arms of the scheduler's `level_of_size`,
 which gives each size's admission level and is called only from continuous
 assignments. Every size is admitted in the benches, so the arms do run;
